@@ -62,6 +62,13 @@ output_ns = [0.0, 2.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# OUTLINE
+# Fixed at RTL freeze: the 1.3:1 outline that 53% starting utilization gave the frozen netlist.
+[[goal]]
+figure = "die_area_um2"
+min = 37600
+max = 38400
+
 # THROUGHPUT
 # The workload run prints FIGURE cycles, targets and updates for one window in which the stages agree.
 [[goal]]
