@@ -99,12 +99,23 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set driver [[$port getNet] getFirstOutput]
     if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
         set pin [[$driver getInst] findITerm A]
+        set tie_net [$pin getNet]
+        $pin disconnect
+        $pin connect $previous
     } else {
-        set pin $port
+        # buffer_ports leaves a port that a tie drives unbuffered, and the last flop's QN also feeds
+        # logic, so the port gets a buffer of its own here.
+        set tie_net [$port getNet]
+        $port disconnect
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] scan_out_buffer_$chain]
+        set port_net [odb::dbNet_create $block scan_out_net_$chain]
+        $port connect $port_net
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $port_net
+        set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+        $buffer setLocation [$box xMin] [expr {max([$box yMin], [[$block getCoreArea] yMin])}]
+        $buffer setPlacementStatus PLACED
     }
-    set tie_net [$pin getNet]
-    $pin disconnect
-    $pin connect $previous
     set left [$tie_net getITerms]
     if {[llength $left] == 1 && [llength [$tie_net getBTerms]] == 0 && [string match TIE* [[[[lindex $left 0] getInst] getMaster] getName]]} {
         odb::dbInst_destroy [[lindex $left 0] getInst]
