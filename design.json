@@ -15,6 +15,7 @@
     "rtl/bpu_resolve_queue.sv",
     "rtl/bpu_s1.sv",
     "rtl/bpu_s4.sv",
+    "rtl/bpu_select_tree.sv",
     "rtl/bpu_sram_256x128.sv",
     "rtl/bpu_sram_256x64.sv",
     "rtl/bpu_sram_64x64.sv",

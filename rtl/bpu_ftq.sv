@@ -270,7 +270,7 @@ module bpu_ftq
   // OUTPUT REGISTER
   // A valid output register already holds the entry at fetch, so only the entry after it is read then.
   // The entry being written in this cycle is taken from the write source instead of the flops.
-  logic [63:0]            read_decode;
+  logic [ENTRY_WIDTH-1:0] entry_at_index;
   logic [ENTRY_WIDTH-1:0] read_entry;
   ftq_index_t             read_index;
   logic                   s2_bypass;
@@ -282,13 +282,20 @@ module bpu_ftq
   assign s2_bypass = s2_valid & (s2_slot == read_index[5:0]);
   assign pending_bypass = pending_valid & (pending_slot == read_index[5:0]);
 
-  always_comb begin
-    read_entry = ({ENTRY_WIDTH{s2_bypass}} & s2_fields) | ({ENTRY_WIDTH{pending_bypass}} & pending_fields);
-    for (int i = 0; i < 64; i++) begin
-      read_decode[i] = (read_index[5:0] == 6'(i)) & !s2_bypass & !pending_bypass;
-      read_entry = read_entry | ({ENTRY_WIDTH{read_decode[i]}} & entry[i]);
-    end
-  end
+  // The tree pairs neighbouring entries first, which the placement keeps in neighbouring rows. A
+  // one-hot AND-OR read lets synthesis pair any two entries.
+  bpu_select_tree #(
+    .WIDTH      (ENTRY_WIDTH),
+    .INDEX_BITS (6)
+  ) u_read (
+    .data     (entry),
+    .index    (read_index[5:0]),
+    .selected (entry_at_index)
+  );
+
+  assign read_entry = ({ENTRY_WIDTH{s2_bypass}} & s2_fields)
+                    | ({ENTRY_WIDTH{pending_bypass}} & pending_fields)
+                    | ({ENTRY_WIDTH{!s2_bypass & !pending_bypass}} & entry_at_index);
 
   assign {read_prediction, read_start} = read_entry;
 
@@ -349,12 +356,14 @@ module bpu_ftq
     assign train_field[i] = entry[i][98:47];
   end
 
-  always_comb begin
-    train_entry = '0;
-    for (int i = 0; i < 64; i++) begin
-      train_entry = train_entry | ({52{train_entry_slot == 6'(i)}} & train_field[i]);
-    end
-  end
+  bpu_select_tree #(
+    .WIDTH      (52),
+    .INDEX_BITS (6)
+  ) u_train_read (
+    .data     (train_field),
+    .index    (train_entry_slot),
+    .selected (train_entry)
+  );
 
   assign {train_entry_taken, train_entry_end, train_entry_next} = train_entry;
 
