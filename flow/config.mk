@@ -56,6 +56,7 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 
 # PLACEMENT
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/ftq_place.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -77,10 +78,11 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
 export EYRE_GRT_SETUP_ITERATIONS = 300
 
 # DETAILED ROUTE
-# The router's first pass takes an hour on the crowded FTQ array and its second about an hour and a
-# half, so the route stops after the first and its violations are left for the reports. The router
-# counts the last pass it runs, so 0 is the first pass alone.
-export DETAILED_ROUTE_END_ITERATION = 0
+# The route runs to the router's own limit of passes. Repair on the extracted route follows as a stage
+# of its own, and its reroute of the touched nets is capped in passes.
+export EYRE_ROUTE_SETUP_ITERATIONS = 300
+export EYRE_ROUTE_HOLD_MARGIN = 3
+export EYRE_REPAIR_ROUTE_ITERATIONS = 30
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl
