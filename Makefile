@@ -108,6 +108,19 @@ flow-%:
 
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 
+# ROUTE AND REPAIR ON THE EXTRACTED ROUTE
+# The router's database is kept as 5_2_route_drt.odb, and the repaired one takes the name that the
+# fill stage reads.
+.PHONY: route route-repair
+route:
+	$(ORFS) $(abspath $(FLOW_RESULTS))/5_2_route.odb
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb
+	$(MAKE) route-repair
+
+route-repair:
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/route_repair.tcl) RUN_LOG_NAME_STEM=5_2_route_repair
+	cp $(FLOW_RESULTS)/5_2_route_repaired.odb $(FLOW_RESULTS)/5_2_route.odb
+
 # HAND-OFF VIEWS
 # GDS, LEF abstract, netlist, SPEF, SDC by mode and one Liberty timing model per corner, each corner
 # in a session of its own.
@@ -129,6 +142,7 @@ views:
 # then the whole sign-off run and the own checks on the final database.
 signoff:
 	$(MAKE) place
+	$(MAKE) route
 	$(ORFS) finish
 	$(MAKE) views
 	$(SIGNOFF) run $(CONFIG)
