@@ -160,7 +160,7 @@ register                      contents
 fetch address                 start address of the block in s1, and a run flag (low until the first restart)
 global history ``H``          128 bits, ``H[0]`` newest; one bit per block, its taken flag
 stages s2, s3, s4             valid, FTQ index and the block's carried fields
-uBTB                          ``UBTB_ENTRIES`` entries: valid, tag ``A[16:1]``, end position, type, 2-bit counter, target; a replacement pointer
+uBTB                          ``UBTB_ENTRIES`` (24) entries: valid, tag ``A[16:1]``, end position, type, 2-bit counter, target; a replacement pointer
 return stack                  16 entries of 47 bits, pointer ``sp`` (4 bits, wrapping modulo 16)
 FTQ fields                    64 entries: start, next, end, taken, type, mask, source
 FTQ meta                      64 entries of four 64-bit words, one per stage, with valid bits for s2, s3 and s4

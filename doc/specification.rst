@@ -69,7 +69,7 @@ Units
    * - first-level BTB
      - ``bpu_ubtb``
      - ``UBTB_ENTRIES`` entries in flops
-     - fully associative, 32 entries planned, 24 to 40 allowed
+     - fully associative, 24 entries (24 to 40 allowed)
    * - main BTB
      - ``bpu_btb``
      - 2 x fakeram_256x128
@@ -329,7 +329,7 @@ Registers on port paths must arrive within 55 ps (5% of the period) of the mean 
 
 The design must meet these from the first synthesis.
 
-* The uBTB loop runs from the fetch address register through 32 tag compares, the first-taken select and the priority mux back to the register. Compare and select are one-hot, the redirect arrives registered and the override decisions drive only the last mux level.
+* The uBTB loop runs from the fetch address register through 24 tag compares, the first-taken select and the priority mux back to the register. Compare and select are one-hot, the redirect arrives registered and the override decisions drive only the last mux level.
 * In s3, each candidate target is compared with the carried s1 prediction in parallel and the result is then selected. The squash masks for the youngest entries are precomputed from the registered pointers, so the late decision only enables them.
 * A macro input needs 55 ps of hold plus 8 ps of uncertainty at all corners. This applies to each input pin of the 17 macros that logic drives, about 1,400 pins (1,090 on the 256-row macros, the rest on the register files). The macros' clock pins join the register tree after clock tree synthesis, with no separate macro tree, and hold is fixed with the kit's delay cells.
 * Port input minimum delays are 0 ps, so a port register that is late on the mean also needs hold delay.
@@ -418,8 +418,8 @@ Size
      - cells, estimate
    * - FTQ flop array, write and read muxes, pointers
      - 17,000
-   * - uBTB at 32 entries
-     - 6,500
+   * - uBTB at 24 entries
+     - 4,900
    * - resolve queue and training
      - 6,500
    * - BTB, TAGE and ITTAGE logic and channel registers
@@ -435,10 +435,12 @@ Size
    * - hold delay at the macro inputs and ports
      - 4,000 to 7,000
    * - total
-     - 51,500 to 54,500
+     - 49,900 to 52,900
 
 The design has about 14,000 flops, so each scan chain holds about 1,750.
-A uBTB entry costs about 200 cells, so the allowed range of 24 to 40 entries moves the total by about 1,600 cells either way.
+A uBTB entry costs about 200 cells, and the uBTB may hold 24 to 40 entries, so it moves the total by up to 3,200 cells.
+The uBTB started at 32 entries.
+The final database of the first routed pass (run B of commit 67ce04c) held 56,338 placed cells, so it now has 24, the end of its range nearest 50,000, which saves about 1,600 cells.
 The hold line is the least certain and is measured after the first clock tree.
 The estimate is checked against synthesis and against the cell count by class after the first clock tree, both recorded in runs/.
 If the count stays off 50,000 with the uBTB at the end of its range, the estimate is corrected rather than the design.

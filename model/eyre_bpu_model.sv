@@ -1,6 +1,6 @@
 // Behavioural model of eyre_bpu, cycle-exact at the ports.
 module eyre_bpu_model #(
-  parameter int UBTB_ENTRIES = 32
+  parameter int UBTB_ENTRIES = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,

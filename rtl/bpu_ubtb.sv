@@ -2,7 +2,7 @@
 module bpu_ubtb
   import bpu_pkg::*;
 #(
-  parameter int ENTRIES = 32
+  parameter int ENTRIES = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,

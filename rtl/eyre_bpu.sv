@@ -2,7 +2,7 @@
 module eyre_bpu
   import bpu_pkg::*;
 #(
-  parameter int UBTB_ENTRIES = 32
+  parameter int UBTB_ENTRIES = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,

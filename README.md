@@ -1,7 +1,7 @@
 # Eyre-BPU
 
 Eyre-BPU is the decoupled branch prediction unit and 64-entry fetch-target queue of one server core.
-It predicts one fetch block of up to 32 bytes per cycle with a 32-entry first-level BTB, overrides it at the third cycle from a banked main BTB and a four-table TAGE, and at the fourth from a three-table ITTAGE and a 16-entry return stack.
+It predicts one fetch block of up to 32 bytes per cycle with a 24-entry first-level BTB, overrides it at the third cycle from a banked main BTB and a four-table TAGE, and at the fourth from a three-table ITTAGE and a 16-entry return stack.
 It is hardened flat on ASAP7 at 900 MHz with 17 SRAM macros and about 50,000 placed cells.
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and their behaviour in [doc/interface.rst](doc/interface.rst).
 
@@ -30,7 +30,7 @@ Bench, coverage and mutant figures come from a run of the CI script on a clean c
 | aspect ratio, east-west over north-south | 1.3 | 1.293 | `make check-targets` |
 | placed cells | about 50,000 | 50,563 placed; 56,020 after the tree; 56,338 final (misses 50,000 +-10%) | runs/08 |
 | hold delay cells after the tree | 4,000 to 7,000 by estimate | 2,001; 2,190 final | runs/08 |
-| uBTB entries | 24 to 40 | 32 | RTL parameter |
+| uBTB entries | 24 to 40 | 24 | RTL parameter |
 | utilization | | 55% placed, 56.7% final | sign-off |
 | SLVT share | 35% at most | 9.7% | `make check-targets` |
 | signal layers | M1 to M7 | M2 to M7 | sign-off routing |
