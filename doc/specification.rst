@@ -330,6 +330,7 @@ Registers on port paths must arrive within 55 ps (5% of the period) of the mean 
 The design must meet these from the first synthesis.
 
 * The uBTB loop runs from the fetch address register through 24 tag compares, the first-taken select and the priority mux back to the register. Compare and select are one-hot, the redirect arrives registered and the override decisions drive only the last mux level.
+* Training compares each commit packet with its entry's FTQ fields in stage A and registers the result with the packet's index and tag. Stage B decides from these flops and the meta words, so no queue slot or FTQ read lies in front of the pop that steps the queue pointers and the credit count. An entry whose fields change at the edge between the two cycles leaves the commit window at that edge, so B never acts on a stale compare.
 * In s3, each candidate target is compared with the carried s1 prediction in parallel and the result is then selected. The squash masks for the youngest entries are precomputed from the registered pointers, so the late decision only enables them.
 * A macro input needs 55 ps of hold plus 8 ps of uncertainty at all corners. This applies to each input pin of the 17 macros that logic drives, about 1,400 pins (1,090 on the 256-row macros, the rest on the register files). The macros' clock pins join the register tree after clock tree synthesis, with no separate macro tree, and hold is fixed with the kit's delay cells.
 * Port input minimum delays are 0 ps, so a port register that is late on the mean also needs hold delay.

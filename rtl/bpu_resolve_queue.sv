@@ -9,13 +9,12 @@ module bpu_resolve_queue (
   input  logic        second_selected,   // stage B holds the head, so stage A looks at the next packet
   output logic [94:0] head_packet,
   output logic        selected_valid,
-  output logic [5:0]  selected_slot,    // FTQ slot named by the selected packet
+  output logic [94:0] selected_packet,
   output logic        drop,
   output logic        credit
 );
 
   logic [7:0][94:0] slot;
-  logic [7:0][5:0]  slot_index;
   logic [2:0]       head;
   logic [2:0]       tail;
   logic [3:0]       count;
@@ -41,8 +40,6 @@ module bpu_resolve_queue (
       .data_in  (packet[94:0]),
       .data_out (slot[i])
     );
-
-    assign slot_index[i] = slot[i][5:0];
   end
 
   // POINTERS
@@ -66,7 +63,7 @@ module bpu_resolve_queue (
   assign head_packet = slot[head];
   assign selected = head + {2'd0, second_selected};
   assign selected_valid = (count > {3'd0, second_selected});
-  assign selected_slot = slot_index[selected];
+  assign selected_packet = slot[selected];
 
   // CREDITS
   // Eight owed after reset

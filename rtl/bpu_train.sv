@@ -62,7 +62,7 @@ module bpu_train
 );
 
   logic [94:0] packet;
-  ftq_index_t  entry_index;
+  logic [94:0] a_packet;
   logic        queue_drop;
   logic        pop;
   logic        b_busy;
@@ -74,7 +74,6 @@ module bpu_train
   logic        a_valid;
   logic        a_read;
   logic        move;
-  logic        is_config;
   logic        in_queue;
   logic        decide;
   logic        commit_inside;
@@ -92,15 +91,12 @@ module bpu_train
     .second_selected (b_busy),
     .head_packet     (packet),
     .selected_valid  (a_valid),
-    .selected_slot   (meta_read_slot),
+    .selected_packet (a_packet),
     .drop            (queue_drop),
     .credit          (credit)
   );
 
   // PACKET FIELDS
-  assign is_config = packet[94];
-  assign entry_index = packet[6:0];
-  assign entry_slot = packet[5:0];
   assign resolved_end = packet[10:7];
   assign resolved_taken = packet[11];
   assign resolved_type = packet[14:12];
@@ -111,26 +107,48 @@ module bpu_train
 
   // STAGE A
   assign meta_read_request = a_valid;
+  assign meta_read_slot = a_packet[5:0];
+  assign entry_slot = a_packet[5:0];
   assign a_read = a_valid & !meta_port_busy;
   assign move = a_read & (!b_busy | pop);
 
+  // PACKET AGAINST ITS ENTRY
+  // Compared in A and registered, so that no packet or FTQ read lies in front of B's pop. An entry
+  // whose fields change at the edge between A's read and B's first cycle leaves the commit window at
+  // that edge, so B never uses a stale compare.
+  logic       a_next_differs;
+  logic       a_mispredicted;
+  ftq_index_t b_index;
+  logic       b_config;
+  logic       b_mispredicted;
+  logic       b_next_differs;
+  logic       b_indirect_taken;
+
+  // A block predicted not taken always ends at 15 with next A + 16, so next needs comparing only when taken.
+  assign a_next_differs = (entry_next != a_packet[61:15]);
+  assign a_mispredicted = (entry_end != a_packet[10:7]) | (entry_taken != a_packet[11]) | (a_packet[11] & a_next_differs);
+
+  always_ff @(posedge clk) begin
+    if (a_read) begin
+      b_index <= a_packet[6:0];
+      b_config <= a_packet[94];
+      b_mispredicted <= a_mispredicted;
+      b_next_differs <= a_next_differs;
+      b_indirect_taken <= a_packet[11] & is_indirect(a_packet[14:12]);
+    end
+  end
+
   // STAGE B DECISION
-  logic       entry_next_differs;
-  logic       mispredicted;
   logic       weak_tage;
   logic       weak_ittage;
   logic [7:0] slot_weak;
 
   assign decide = b_busy & b_first;
-  assign in_queue = in_window(entry_index, commit_pointer, fetch_pointer);
-  assign commit_inside = decide & !is_config & in_queue;
-  assign config_write = decide & is_config;
+  assign in_queue = in_window(b_index, commit_pointer, fetch_pointer);
+  assign commit_inside = decide & !b_config & in_queue;
+  assign config_write = decide & b_config;
   assign commit_valid = commit_inside;
-  assign commit_index = entry_index;
-
-  // A block predicted not taken always ends at 15 with next A + 16, so next needs comparing only when taken.
-  assign entry_next_differs = (entry_next != resolved_target);
-  assign mispredicted = (entry_end != resolved_end) | (entry_taken != resolved_taken) | (resolved_taken & entry_next_differs);
+  assign commit_index = b_index;
 
   // Weak counters
   always_comb begin
@@ -144,15 +162,15 @@ module bpu_train
   end
 
   assign weak_tage = meta_s2_valid & meta_s3_valid & (|slot_weak);
-  assign weak_ittage = meta_s4_valid & resolved_taken & is_indirect(resolved_type) & (meta4[55:54] != 2'd0) & (meta4[57:56] != 2'd3);
-  assign update_needed = mispredicted | weak_tage | weak_ittage;
+  assign weak_ittage = meta_s4_valid & b_indirect_taken & (meta4[55:54] != 2'd0) & (meta4[57:56] != 2'd3);
+  assign update_needed = b_mispredicted | weak_tage | weak_ittage;
   assign start_update = commit_inside & update_needed;
 
   // uBTB update command
   assign ubtb_update = commit_inside & ubtb_enable;
   assign ubtb_tag = meta1_address[15:0];
 
-  assign error = queue_drop | (decide & !is_config & !in_queue);
+  assign error = queue_drop | (decide & !b_config & !in_queue);
 
   // UPDATE SEQUENCE
   // R never follows a redirect cycle, since the first new block reads the tables then.
@@ -200,7 +218,7 @@ module bpu_train
     .clk      (clk),
     .scan_en  (scan_en),
     .load     (decide),
-    .data_in  ({meta1_address[19:0], slot_state_next, meta2, meta4[55:0], meta_s2_valid, meta_s3_valid, meta_s4_valid, entry_next_differs}),
+    .data_in  ({meta1_address[19:0], slot_state_next, meta2, meta4[55:0], meta_s2_valid, meta_s3_valid, meta_s4_valid, b_next_differs}),
     .data_out ({block_address, slot_state, tage_hash, ittage_hash, s2_present, s3_present, s4_present, next_differs})
   );
 
