@@ -139,15 +139,19 @@ Reset
 
 ``rst_n`` is the core's reset, active low, synchronous to ``clk`` and already synchronized by the core's reset controller.
 The block contains no synchronizer, and ``rst_n`` is timed as an ordinary input with 555 ps of external delay.
+Inside, it reaches three flops: a reset register near the south pins, from which the logic takes its reset, and the valid registers of the two east inputs.
 
 The block and the backend are one clock domain, and ``rst_n`` must reach both at the same edge.
 The credit count and the FTQ indices start from zero on both sides, so a reset of the block alone is not allowed.
 It would return eight credits to a backend that still holds its own, and old commits would name entries that no longer exist.
 
-After reset the outputs are low, the block returns its eight credits one per cycle, and it fetches nothing until the backend's first restart redirect.
-That redirect may be sent in the first cycle with ``rst_n`` high, and carries index 0.
+Because the reset is registered, the logic takes it one cycle late.
+The outputs can still be asserted in the first two cycles with ``rst_n`` low, so instruction fetch and the backend must ignore them while ``rst_n`` is low and in the first cycle with ``rst_n`` high (cycle 0).
+A single cycle of ``rst_n`` low is a full reset.
+The block returns its eight credits in cycles 2 to 9, and it fetches nothing until the backend's first restart redirect.
+That redirect may be sent in cycle 0, and carries index 0.
 Every later restart carries the index after the last entry that the backend has committed, so that the backend needs no drain of its commits before an exception or interrupt.
-The SRAM tables are swept for 256 cycles after reset, and prediction meanwhile runs on the first-level BTB alone.
+The SRAM tables are swept in cycles 1 to 256, and prediction meanwhile runs on the first-level BTB alone.
 
 Scan
 ----

@@ -139,7 +139,7 @@ After reset the lengths are 8, 16, 32 and 64 for TAGE and 8, 16 and 32 for ITTAG
 Protocol rules for the backend
 ------------------------------
 
-* A resolve packet may be sent only while the backend holds a credit, and sending one uses it. The backend holds no credit after reset and gains one in every cycle in which ``be_credit`` is high.
+* A resolve packet may be sent only while the backend holds a credit, and sending one uses it. The backend holds no credit after reset and gains one in every cycle from cycle 1 on (section Reset) in which ``be_credit`` is high.
 * Redirects and commits name only entries that instruction fetch has accepted and that no earlier redirect has flushed.
 * Commits arrive in FTQ order. A commit of entry ``c`` frees every entry up to and including ``c``.
 * After reset, fetch starts with a restart redirect. Nothing is fetched before it.
@@ -256,7 +256,7 @@ Sweeps
 ~~~~~~
 
 A sweep writes zero to rows 0 to 255 of a table, one row per cycle, and the table takes part again from the cycle after the last row.
-After reset every SRAM table is swept, starting in the first cycle with ``rst_n`` high, so tables take part from cycle 256 on.
+After reset every SRAM table is swept, rows 0 to 255 in cycles 1 to 256 (section Reset), so tables take part from cycle 257 on.
 A configuration invalidation starts the sweep of each named table in the cycle after the packet executes, and restarts one already running.
 Both banks or halves of a table sweep together.
 The uBTB is cleared in one cycle at the end of the cycle in which its invalidation executes.
@@ -418,7 +418,7 @@ Packets are handled in order by two stages, A and B.
 A packet leaves the queue (it is popped) when B is done with it, and each pop earns one credit.
 The block counts the credits it owes, and each pop adds one at the end of its cycle.
 At the end of every cycle in which that count, with the cycle's pop, is not zero, one credit is paid: ``be_credit`` is high in the next cycle and the count falls by one.
-Reset sets the count to eight, so ``be_credit`` is high in cycles 1 to 8, counting the first cycle with ``rst_n`` high as cycle 0.
+Reset sets the count to eight, so ``be_credit`` is high in cycles 2 to 9 (section Reset).
 
 Stage A holds the oldest packet not in B.
 In each cycle in which the meta read port is free, A reads the four meta words of its packet's index (a configuration packet reads too).
@@ -522,8 +522,29 @@ packet with the resolve queue full                    dropped, error flag set
 Reset
 -----
 
-``rst_n`` is the core's reset and reaches the backend at the same edge, so the backend's credits, redirects and commits in flight are dropped with it.
-Every register with a reset value takes it at each edge at which ``rst_n`` is low.
-Outputs are low (``ifu_target`` and ``ifu_squash_idx`` zero), no port accepts a transfer, the FTQ and resolve queue are empty, the uBTB is invalid, the return stack is zero, history is zero, configuration is at its defaults and the run flag is clear.
-The SRAM tables keep unknown contents until their sweep, which begins with the first cycle after reset.
-A restart redirect may be sent in the first cycle with ``rst_n`` high.
+``rst_n`` is the core's reset and reaches instruction fetch and the backend at the same edge, so the backend's credits, redirects and commits in flight are dropped with it.
+The block registers ``rst_n`` once, and the logic takes its reset from that register, one cycle late.
+Only the valid bits of the east input registers take ``rst_n`` itself.
+
+Cycle 0 is the first cycle with ``rst_n`` high, and ``rst_n`` is low in cycles ``a`` to -1 (``a <= -1``).
+The registers take their reset values at the ends of cycles ``a + 1`` to 0, and the logic runs from cycle 1.
+
+============== ============ ==================== ======================================== =====================
+cycle          ``rst_n``    registers            ``ifu_valid``, ``ifu_target``,           ``be_credit``
+                                                 ``ifu_squash_valid``, ``ifu_squash_idx``
+============== ============ ==================== ======================================== =====================
+``a``          low          run                  driven by the logic                      driven by the logic
+``a + 1``      low          reset at the end     driven by the logic                      driven by the logic
+``a + 2`` to 0 low, high in reset at the end     0                                        0
+               cycle 0
+1              high         run                  0                                        0
+2 to 9         high         run                  driven by the logic                      1
+============== ============ ==================== ======================================== =====================
+
+* ``be_redirect_valid`` and ``be_resolve_valid`` are accepted in every cycle with ``rst_n`` high, cycle 0 included, and ignored in every cycle with ``rst_n`` low. A transfer in cycle 0 is captured and acts in cycle 1. A redirect or resolve packet sent while ``rst_n`` is low is dropped.
+* A single cycle with ``rst_n`` low is a full reset. For such a pulse (``a = -1``) cycle ``a + 1`` is cycle 0, so the outputs can still be asserted in cycles -1 and 0 and hold their reset values in cycle 1 only.
+* Instruction fetch and the backend must ignore the outputs in every cycle with ``rst_n`` low and in cycle 0, which after a one-cycle pulse still shows the logic from before the reset. Nothing the block does in cycles ``a`` and ``a + 1`` survives the reset.
+
+After the reset the FTQ and resolve queue are empty, the uBTB is invalid, the return stack is zero, history is zero, configuration is at its defaults and the run flag is clear.
+The SRAM tables keep unknown contents until their sweep in cycles 1 to 256.
+A restart redirect may be sent in cycle 0.

@@ -243,7 +243,18 @@ The SDC names its clock ``core_clk``, with a period of 1,111 ps in mode ``func``
 ``rst_n`` is active low and synchronous to ``clk``.
 It is the core's reset, synchronized by the core's reset controller, so the block contains no synchronizer.
 The scan flop of ASAP7 has no asynchronous reset, which also favours a synchronous reset.
-While ``rst_n`` is low no port accepts a transfer and the valid and credit outputs are low.
+
+We register ``rst_n`` once at the top, and every register with a reset value and every clock-gate enable takes its reset from that register.
+The port-register skew limit (section Timing budgets) counts every register that a port reaches.
+With ``rst_n`` wired to every register with a reset value, the sign-off run of the routed pass (run B of commit 67ce04c) counted 1,616 port registers and missed the limit at 23 of them.
+Registered this way, ``rst_n`` reaches three flops: the reset register and the valid registers of the two east inputs, which keep ``rst_n`` so that a transfer in the first cycle with ``rst_n`` high is captured.
+The reset register is placed near the south pins, and the flow buffers its net to the rest of the block.
+
+The logic therefore runs in the first cycle with ``rst_n`` low and leaves reset one cycle after ``rst_n`` rises.
+Counting the first cycle with ``rst_n`` high as cycle 0, the credits return in cycles 2 to 9 and the tables are swept in cycles 1 to 256.
+Instruction fetch and the backend must ignore the outputs while ``rst_n`` is low and in cycle 0, which after a one-cycle pulse still shows the logic from before the reset.
+A single cycle of ``rst_n`` low is a full reset.
+The interface specification, section Reset, gives the cycles port by port.
 
 The block has full scan on eight balanced chains (``scan_in[7:0]`` to ``scan_out[7:0]``), enabled by ``scan_en``.
 The macros are not on the chains.

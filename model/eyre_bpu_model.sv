@@ -89,6 +89,7 @@ module eyre_bpu_model #(
   localparam int T_ITT1 = 5;
 
   // STATE
+  logic         reset_n = 1'b0;    // rst_n registered once
   logic         red_valid_q;
   logic [63:0]  red_q;
   logic         res_valid_q;
@@ -228,10 +229,6 @@ module eyre_bpu_model #(
 
   // RESET
   task automatic do_reset();
-    red_valid_q    = 1'b0;
-    red_q          = '0;
-    res_valid_q    = 1'b0;
-    res_q          = '0;
     red_valid_prev = 1'b0;
     red_accepted_prev = 1'b0;
     fetch_addr     = '0;
@@ -1110,15 +1107,18 @@ module eyre_bpu_model #(
     if (err_set) error_flag = 1'b1;
     red_valid_prev = rv;
     red_accepted_prev = red_acc;
-    red_valid_q  = be_redirect_valid;
-    red_q        = be_redirect;
-    res_valid_q  = be_resolve_valid;
-    res_q        = be_resolve;
   endtask
 
+  // The logic runs on rst_n delayed by one register. It still acts in the first cycle with rst_n low,
+  // and its last reset edge ends the first cycle with rst_n high. The east valid registers take rst_n.
   always @(posedge clk) begin
-    if (!rst_n) do_reset();
+    if (!reset_n) do_reset();
     else do_cycle();
+    red_valid_q = rst_n && be_redirect_valid;
+    red_q       = be_redirect;
+    res_valid_q = rst_n && be_resolve_valid;
+    res_q       = be_resolve;
+    reset_n     = rst_n;
     observe();
   end
 

@@ -30,7 +30,18 @@ module eyre_bpu
   assign scan_chain_input = scan_in;
   assign scan_out = 8'd0;
 
+  // RESET
+  // Registered once, because every flop and clock-gate enable that rst_n reaches is held to the
+  // port-register skew limit. Only this register and the east valid registers see rst_n.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // EAST INPUT REGISTERS
+  // The valid registers keep rst_n. A transfer in the first cycle with rst_n high is captured and then
+  // handled in the next cycle, when the logic is out of reset.
   logic        redirect_valid;
   logic [63:0] redirect;
   logic        resolve_valid;
@@ -78,7 +89,7 @@ module eyre_bpu
 
   bpu_config u_config (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .scan_en         (scan_en),
     .config_write    (config_write),
     .config_packet   (config_packet),
@@ -114,7 +125,7 @@ module eyre_bpu
 
   bpu_s1 u_s1 (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .redirect_accept  (redirect_accept),
     .redirect_target  (redirect_target),
     .override3        (override3),
@@ -148,7 +159,7 @@ module eyre_bpu
     .ENTRIES (UBTB_ENTRIES)
   ) u_ubtb (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .scan_en         (scan_en),
     .enable          (ubtb_enable),
     .lookup_tag      (fetch_address[15:0]),
@@ -187,7 +198,7 @@ module eyre_bpu
 
   bpu_history u_history (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .scan_en         (scan_en),
     .fetch_address   (fetch_address[25:0]),
     .tage_length     (tage_length),
@@ -238,7 +249,7 @@ module eyre_bpu
 
   bpu_pipeline u_pipeline (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_n),
     .scan_en             (scan_en),
     .s1_valid            (s1_valid),
     .s1_index            (enqueue_pointer),
@@ -303,7 +314,7 @@ module eyre_bpu
 
   bpu_btb u_btb (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_n),
     .scan_en             (scan_en),
     .s1_read             (s1_valid & participation.btb),
     .s1_line             (fetch_address[12:4]),
@@ -437,7 +448,7 @@ module eyre_bpu
 
   bpu_ras u_ras (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .scan_en           (scan_en),
     .kill              (redirect_accept),
     .s4_push           (push),
@@ -470,7 +481,7 @@ module eyre_bpu
 
   bpu_ftq u_ftq (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .scan_en           (scan_en),
     .redirect_valid    (redirect_valid),
     .redirect_restart_kind (redirect_kind[1]),
@@ -531,7 +542,7 @@ module eyre_bpu
 
   bpu_train u_train (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_n),
     .scan_en             (scan_en),
     .resolve_valid       (resolve_valid),
     .resolve_packet      (resolve),
@@ -593,7 +604,7 @@ module eyre_bpu
   logic error_flag;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       error_flag <= 1'b0;
     end else if (redirect_error | train_error) begin
       error_flag <= 1'b1;
