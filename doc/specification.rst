@@ -69,7 +69,7 @@ Units
    * - first-level BTB
      - ``bpu_ubtb``
      - ``UBTB_ENTRIES`` entries in flops
-     - fully associative, 32 entries planned, 24 to 40 allowed
+     - fully associative, 24 entries (24 to 40 allowed)
    * - main BTB
      - ``bpu_btb``
      - 2 x fakeram_256x128
@@ -243,7 +243,18 @@ The SDC names its clock ``core_clk``, with a period of 1,111 ps in mode ``func``
 ``rst_n`` is active low and synchronous to ``clk``.
 It is the core's reset, synchronized by the core's reset controller, so the block contains no synchronizer.
 The scan flop of ASAP7 has no asynchronous reset, which also favours a synchronous reset.
-While ``rst_n`` is low no port accepts a transfer and the valid and credit outputs are low.
+
+We register ``rst_n`` once at the top, and every register with a reset value and every clock-gate enable takes its reset from that register.
+The port-register skew limit (section Timing budgets) counts every register that a port reaches.
+With ``rst_n`` wired to every register with a reset value, the sign-off run of the routed pass (run B of commit 67ce04c) counted 1,616 port registers and missed the limit at 23 of them.
+Registered this way, ``rst_n`` reaches three flops: the reset register and the valid registers of the two east inputs, which keep ``rst_n`` so that a transfer in the first cycle with ``rst_n`` high is captured.
+The reset register is placed near the south pins, and the flow buffers its net to the rest of the block.
+
+The logic therefore runs in the first cycle with ``rst_n`` low and leaves reset one cycle after ``rst_n`` rises.
+Counting the first cycle with ``rst_n`` high as cycle 0, the credits return in cycles 2 to 9 and the tables are swept in cycles 1 to 256.
+Instruction fetch and the backend must ignore the outputs while ``rst_n`` is low and in cycle 0, which after a one-cycle pulse still shows the logic from before the reset.
+A single cycle of ``rst_n`` low is a full reset.
+The interface specification, section Reset, gives the cycles port by port.
 
 The block has full scan on eight balanced chains (``scan_in[7:0]`` to ``scan_out[7:0]``), enabled by ``scan_en``.
 The macros are not on the chains.
@@ -329,7 +340,8 @@ Registers on port paths must arrive within 55 ps (5% of the period) of the mean 
 
 The design must meet these from the first synthesis.
 
-* The uBTB loop runs from the fetch address register through 32 tag compares, the first-taken select and the priority mux back to the register. Compare and select are one-hot, the redirect arrives registered and the override decisions drive only the last mux level.
+* The uBTB loop runs from the fetch address register through 24 tag compares, the first-taken select and the priority mux back to the register. Compare and select are one-hot, the redirect arrives registered and the override decisions drive only the last mux level.
+* Training compares each commit packet with its entry's FTQ fields in stage A and registers the result with the packet's index and tag. Stage B decides from these flops and the meta words, so no queue slot or FTQ read lies in front of the pop that steps the queue pointers and the credit count. An entry whose fields change at the edge between the two cycles leaves the commit window at that edge, so B never acts on a stale compare.
 * In s3, each candidate target is compared with the carried s1 prediction in parallel and the result is then selected. The squash masks for the youngest entries are precomputed from the registered pointers, so the late decision only enables them.
 * A macro input needs 55 ps of hold plus 8 ps of uncertainty at all corners. This applies to each input pin of the 17 macros that logic drives, about 1,400 pins (1,090 on the 256-row macros, the rest on the register files). The macros' clock pins join the register tree after clock tree synthesis, with no separate macro tree, and hold is fixed with the kit's delay cells.
 * Port input minimum delays are 0 ps, so a port register that is late on the mean also needs hold delay.
@@ -418,8 +430,8 @@ Size
      - cells, estimate
    * - FTQ flop array, write and read muxes, pointers
      - 17,000
-   * - uBTB at 32 entries
-     - 6,500
+   * - uBTB at 24 entries
+     - 4,900
    * - resolve queue and training
      - 6,500
    * - BTB, TAGE and ITTAGE logic and channel registers
@@ -435,10 +447,12 @@ Size
    * - hold delay at the macro inputs and ports
      - 4,000 to 7,000
    * - total
-     - 51,500 to 54,500
+     - 49,900 to 52,900
 
 The design has about 14,000 flops, so each scan chain holds about 1,750.
-A uBTB entry costs about 200 cells, so the allowed range of 24 to 40 entries moves the total by about 1,600 cells either way.
+A uBTB entry costs about 200 cells, and the uBTB may hold 24 to 40 entries, so it moves the total by up to 3,200 cells.
+The uBTB started at 32 entries.
+The final database of the first routed pass (run B of commit 67ce04c) held 56,338 placed cells, so it now has 24, the end of its range nearest 50,000, which saves about 1,600 cells.
 The hold line is the least certain and is measured after the first clock tree.
 The estimate is checked against synthesis and against the cell count by class after the first clock tree, both recorded in runs/.
 If the count stays off 50,000 with the uBTB at the end of its range, the estimate is corrected rather than the design.
