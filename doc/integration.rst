@@ -146,7 +146,7 @@ The credit count and the FTQ indices start from zero on both sides, so a reset o
 It would return eight credits to a backend that still holds its own, and old commits would name entries that no longer exist.
 
 Because the reset is registered, the logic takes it one cycle late.
-The outputs can still be asserted in the first two cycles with ``rst_n`` low, so instruction fetch and the backend must ignore them while ``rst_n`` is low and in the first cycle with ``rst_n`` high (cycle 0).
+The valid outputs (``ifu_valid``, ``ifu_squash_valid`` and ``be_credit``) are gated with the registered reset, so they drop at the same edge as with a direct reset and stay low through cycle 1.
 A single cycle of ``rst_n`` low is a full reset.
 The block returns its eight credits in cycles 2 to 9, and it fetches nothing until the backend's first restart redirect.
 That redirect may be sent in cycle 0, and carries index 0.

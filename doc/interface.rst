@@ -528,22 +528,23 @@ Only the valid bits of the east input registers take ``rst_n`` itself.
 
 Cycle 0 is the first cycle with ``rst_n`` high, and ``rst_n`` is low in cycles ``a`` to -1 (``a <= -1``).
 The registers take their reset values at the ends of cycles ``a + 1`` to 0, and the logic runs from cycle 1.
+The three valid outputs are ANDed with the registered reset, so they are low from cycle ``a + 1`` on, as with a reset that reaches the registers directly.
 
-============== ============ ==================== ======================================== =====================
-cycle          ``rst_n``    registers            ``ifu_valid``, ``ifu_target``,           ``be_credit``
-                                                 ``ifu_squash_valid``, ``ifu_squash_idx``
-============== ============ ==================== ======================================== =====================
-``a``          low          run                  driven by the logic                      driven by the logic
-``a + 1``      low          reset at the end     driven by the logic                      driven by the logic
-``a + 2`` to 0 low, high in reset at the end     0                                        0
+============== ============ ==================== ====================================== ============================
+cycle          ``rst_n``    registers            ``ifu_valid``, ``ifu_squash_valid``,   ``ifu_target``,
+                                                 ``be_credit``                          ``ifu_squash_idx``
+============== ============ ==================== ====================================== ============================
+``a``          low          run                  driven by the logic                    driven by the logic
+``a + 1``      low          reset at the end     0                                      driven by the logic
+``a + 2`` to 0 low, high in reset at the end     0                                      0
                cycle 0
-1              high         run                  0                                        0
-2 to 9         high         run                  driven by the logic                      1
-============== ============ ==================== ======================================== =====================
+1              high         run                  0                                      0
+2 to 9         high         run                  driven by the logic, ``be_credit`` 1   driven by the logic
+============== ============ ==================== ====================================== ============================
 
 * ``be_redirect_valid`` and ``be_resolve_valid`` are accepted in every cycle with ``rst_n`` high, cycle 0 included, and ignored in every cycle with ``rst_n`` low. A transfer in cycle 0 is captured and acts in cycle 1. A redirect or resolve packet sent while ``rst_n`` is low is dropped.
-* A single cycle with ``rst_n`` low is a full reset. For such a pulse (``a = -1``) cycle ``a + 1`` is cycle 0, so the outputs can still be asserted in cycles -1 and 0 and hold their reset values in cycle 1 only.
-* Instruction fetch and the backend must ignore the outputs in every cycle with ``rst_n`` low and in cycle 0, which after a one-cycle pulse still shows the logic from before the reset. Nothing the block does in cycles ``a`` and ``a + 1`` survives the reset.
+* A single cycle with ``rst_n`` low is a full reset. For such a pulse (``a = -1``) the valid outputs are low in cycles 0 and 1, while ``ifu_target`` and ``ifu_squash_idx`` can still show their old values in cycle 0.
+* ``ifu_ready`` has no lasting effect while the valid outputs are held low, and nothing the block does in cycles ``a + 1`` to 0 survives the reset.
 
 After the reset the FTQ and resolve queue are empty, the uBTB is invalid, the return stack is zero, history is zero, configuration is at its defaults and the run flag is clear.
 The SRAM tables keep unknown contents until their sweep in cycles 1 to 256.

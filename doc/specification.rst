@@ -252,7 +252,7 @@ The reset register is placed near the south pins, and the flow buffers its net t
 
 The logic therefore runs in the first cycle with ``rst_n`` low and leaves reset one cycle after ``rst_n`` rises.
 Counting the first cycle with ``rst_n`` high as cycle 0, the credits return in cycles 2 to 9 and the tables are swept in cycles 1 to 256.
-Instruction fetch and the backend must ignore the outputs while ``rst_n`` is low and in cycle 0, which after a one-cycle pulse still shows the logic from before the reset.
+The three valid outputs are ANDed with the reset register, because after a one-cycle pulse the logic still shows its old state in cycle 0, and fetch and the backend would take that as a block, a squash or a credit.
 A single cycle of ``rst_n`` low is a full reset.
 The interface specification, section Reset, gives the cycles port by port.
 

@@ -193,11 +193,11 @@ module eyre_bpu_model #(
 
   // OUTPUTS
   assign scan_out         = '0;
-  assign ifu_valid        = out_valid;
+  assign ifu_valid        = out_valid & reset_n;
   assign ifu_target       = {error_flag, out_bits};
-  assign ifu_squash_valid = squash_valid;
+  assign ifu_squash_valid = squash_valid & reset_n;
   assign ifu_squash_idx   = squash_idx;
-  assign be_credit        = credit_q;
+  assign be_credit        = credit_q & reset_n;
 
   task automatic observe();
     train_decide_now  = b_busy && b_phase == B_DECIDE;

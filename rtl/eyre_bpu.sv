@@ -478,6 +478,8 @@ module eyre_bpu
   logic         entry_taken;
   address_t     entry_next;
   logic [126:0] ifu_fields;
+  logic         fetch_valid;
+  logic         squash_valid;
 
   bpu_ftq u_ftq (
     .clk               (clk),
@@ -531,14 +533,15 @@ module eyre_bpu
     .train_entry_taken (entry_taken),
     .train_entry_next  (entry_next),
     .ifu_ready         (ifu_ready),
-    .ifu_valid         (ifu_valid),
+    .ifu_valid         (fetch_valid),
     .ifu_fields        (ifu_fields),
-    .ifu_squash_valid  (ifu_squash_valid),
+    .ifu_squash_valid  (squash_valid),
     .ifu_squash_idx    (ifu_squash_idx)
   );
 
   // TRAINING
   logic train_error;
+  logic credit;
 
   bpu_train u_train (
     .clk                 (clk),
@@ -574,7 +577,7 @@ module eyre_bpu
     .config_write        (config_write),
     .config_packet       (config_packet),
     .error               (train_error),
-    .credit              (be_credit),
+    .credit              (credit),
     .hold                (training_hold),
     .table_read          (table_read),
     .btb_write           (btb_write),
@@ -612,5 +615,12 @@ module eyre_bpu
   end
 
   assign ifu_target = {error_flag, ifu_fields};
+
+  // OUTPUT VALIDS
+  // Held low while the logic is in reset. After a one-cycle reset the logic still shows its old state
+  // in cycle 0, which fetch and the backend would otherwise take as a block, squash or credit.
+  assign ifu_valid = fetch_valid & reset_n;
+  assign ifu_squash_valid = squash_valid & reset_n;
+  assign be_credit = credit & reset_n;
 
 endmodule
