@@ -147,6 +147,86 @@ module eyre_bpu_tb;
     .first_mismatch_cycle   (first_mismatch_cycle)
   );
 
+  // RESET WINDOW
+  // Outputs are sampled at the edge that ends their cycle. The logic takes its reset from a
+  // register, so with rst_n low in cycles a to -1 the outputs may stay live in cycles a and a + 1.
+  localparam int RECORD_CYCLES = 64;
+
+  int           low_count = 0;
+  int           reset_length = 0;
+  int           after_reset = -1;        // cycle ending at this edge, -1 until rst_n rises
+  longint       reset_first_cycle = 0;
+  bit           early_packet = 1'b0;     // resolve packet sent in cycles 0 to 9
+  int           window_misses = 0;
+  int           resets_seen = 0;
+  int           resets_live = 0;         // outputs still live after rst_n fell
+  bit           live_now = 1'b0;
+  bit           record_valid [RECORD_CYCLES];
+  bit           record_squash [RECORD_CYCLES];
+  logic [6:0]   record_squash_idx [RECORD_CYCLES];
+  logic [127:0] record_target [RECORD_CYCLES];
+  bit           record_credit [RECORD_CYCLES];
+
+  function automatic void window_miss(string what);
+    window_misses++;
+    if (window_misses <= 8)
+      miss($sformatf("reset of %0d cycles from cycle %0d: %s", reset_length, reset_first_cycle, what));
+  endfunction
+
+  function automatic void expect_reset_values(string when);
+    if (dut_ifu_valid !== 1'b0 || dut_ifu_squash_valid !== 1'b0 || dut_ifu_squash_idx !== '0 ||
+        dut_ifu_target !== '0 || dut_be_credit !== 1'b0)
+      window_miss($sformatf("%s: ifu_valid %b, ifu_squash %b/%0d, ifu_target %h, be_credit %b, not the reset values",
+                            when, dut_ifu_valid, dut_ifu_squash_valid, dut_ifu_squash_idx, dut_ifu_target,
+                            dut_be_credit));
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (low_count == 0) begin
+        reset_first_cycle = cyc;
+        resets_seen++;
+        live_now = 1'b0;
+      end
+      low_count++;
+      reset_length = low_count;
+      after_reset = -1;
+      if (low_count <= 2 && !live_now && (dut_ifu_valid || dut_ifu_squash_valid || dut_be_credit)) begin
+        live_now = 1'b1;
+        resets_live++;
+      end
+      if (low_count >= 3) expect_reset_values($sformatf("cycle a+%0d", low_count - 1));
+    end else begin
+      if (low_count > 0) begin
+        low_count = 0;
+        after_reset = 0;
+        early_packet = 1'b0;
+      end else if (after_reset >= 0) begin
+        after_reset++;
+      end
+
+      if (after_reset >= 0 && after_reset < RECORD_CYCLES) begin
+        record_valid[after_reset] = dut_ifu_valid;
+        record_squash[after_reset] = dut_ifu_squash_valid;
+        record_squash_idx[after_reset] = dut_ifu_squash_idx;
+        record_target[after_reset] = dut_ifu_target;
+        record_credit[after_reset] = dut_be_credit;
+      end
+
+      if (after_reset == 0 && reset_length == 1 && !live_now && (dut_ifu_valid || dut_ifu_squash_valid || dut_be_credit)) begin
+        live_now = 1'b1;
+        resets_live++;
+      end
+      if ((after_reset == 0 && reset_length >= 2) || after_reset == 1)
+        expect_reset_values($sformatf("cycle %0d", after_reset));
+      if (after_reset >= 2 && after_reset <= 9 && dut_be_credit !== 1'b1)
+        window_miss($sformatf("be_credit %b in cycle %0d", dut_be_credit, after_reset));
+      if (after_reset == 10 && !early_packet && dut_be_credit !== 1'b0)
+        window_miss("a ninth credit in cycle 10, with no resolve packet sent since reset");
+      if (after_reset >= 0 && after_reset <= 9 && be_resolve_valid) early_packet = 1'b1;
+    end
+  end
+
   // RUN CONTROL
   string  test_name = "random";
   int     seed = 1;
@@ -165,6 +245,7 @@ module eyre_bpu_tb;
              count_restart_commit, count_redirect_override_commit, count_override_suppressed,
              cover_phase[0], cover_phase[1], cover_phase[2], cover_phase[3], count_override_squash,
              count_override_withdraw, cover_stack_loss, credits_min, credits_max);
+    $display("COVER resets=%0d live_after_reset_asserted=%0d", resets_seen, resets_live);
     $display("COVER restart_kept=%0d restart_outside=%0d accept_override=%0d/%0d/%0d stale_squashed=%0d full_after_redirect=%0d",
              cover_restart_kept, cover_restart_outside, cover_accept_override, cover_resent, cover_resend_flushed,
              cover_stale_squashed, cover_full_after_redirect);
@@ -247,6 +328,13 @@ module eyre_bpu_tb;
   int           replay_percent = 0;
   int           forced_type = JUMP;
   bit           idle_noise = 1'b1;
+  int           reset_noise = 0;          // while rst_n is low: 0 idle, 1 random packets, 2 the packets below
+  bit           noise_redirect_valid = 1'b0;
+  logic [63:0]  noise_redirect = '0;
+  bit           noise_resolve_valid = 1'b0;
+  logic [95:0]  noise_resolve = '0;
+  int           low_run = 0;
+  bit           ignore_outputs = 1'b0;    // cycle 0 after a one-cycle reset, whose outputs may still be live
 
   // Requests from the test sequences
   typedef enum int {PICK_OLDEST, PICK_YOUNGEST, PICK_MIDDLE, PICK_NOW, PICK_INDEX, PICK_SAME} pick_t;
@@ -262,6 +350,7 @@ module eyre_bpu_tb;
   int           req_offset = -1;         // cycles after the anchor packet, -1 for none
   bit           req_drain = 1'b0;        // restart only once every credit is back
   int           req_restart_index = -1;  // restart index other than the backend's commit point
+  int           req_at = -1;             // first cycle after reset in which the request may go out
   longint       anchor_cycle = -1;
   bit           pkt_anchor_q[$];
   logic [63:0]  last_redirect = '0;
@@ -403,6 +492,7 @@ module eyre_bpu_tb;
     bpu_commit = '0;
     lat_on = 1'b0;
     req_valid = 1'b0;
+    req_at = -1;
     pkt_q.delete();
     pkt_free_q.delete();
     prev_offer_valid = 1'b0;
@@ -451,6 +541,7 @@ module eyre_bpu_tb;
   function automatic bit serve_request(ref logic [63:0] pkt, ref bit restart);
     int i = -1;
     if (req_offset >= 0 && (anchor_cycle < 0 || cyc < anchor_cycle + req_offset)) return 1'b0;
+    if (req_at >= 0 && since_reset < req_at) return 1'b0;
     if (req_kind < RESTART && req_pick != PICK_INDEX && req_pick != PICK_SAME && override_pending_now) return 1'b0;
     if (req_kind >= RESTART) begin
       index_t e = (req_restart_index >= 0) ? index_t'(req_restart_index) : bpu_commit;
@@ -508,6 +599,7 @@ module eyre_bpu_tb;
     req_offset = -1;
     req_drain = 1'b0;
     req_restart_index = -1;
+    req_at = -1;
     req_sent_cycle = cyc;
     return 1'b1;
   endfunction
@@ -587,7 +679,7 @@ module eyre_bpu_tb;
 
   // ONE CYCLE OF FETCH AND BACKEND
   task automatic engine();
-    bit           valid = dut_ifu_valid;
+    bit           valid = dut_ifu_valid && !ignore_outputs;
     logic [127:0] tgt = dut_ifu_target;
     bit           ready;
     bit           red_sent = 1'b0;
@@ -602,7 +694,7 @@ module eyre_bpu_tb;
     if (pkt_anchor_q.size() < pkt_q.size()) pkt_anchor_q.push_back(1'b0);
 
     // Squash
-    if (dut_ifu_squash_valid) begin
+    if (dut_ifu_squash_valid && !ignore_outputs) begin
       index_t sq = dut_ifu_squash_idx;
       for (int i = held.size() - 1; i >= 0; i--) begin
         if (index_t'(held[i].idx - sq) < 7'd64) begin
@@ -708,7 +800,7 @@ module eyre_bpu_tb;
       packets_sent++;
       if (red_sent) cover_redirect_commit++;
     end
-    if (dut_be_credit) credits++;
+    if (dut_be_credit && !ignore_outputs) credits++;
     if (credits + credits_lost > 8) miss($sformatf("cycle %0d: backend holds %0d credits", cyc, credits));
     if (credits < credits_min) credits_min = credits;
     if (credits > credits_max) credits_max = credits;
@@ -801,18 +893,42 @@ module eyre_bpu_tb;
     last_ignored = count_ignored;
   endtask
 
+  // Packets while rst_n is low, which the design must drop
+  function automatic void drive_reset_noise();
+    case (reset_noise)
+      1: begin
+        ifu_ready = 1'($urandom);
+        be_redirect_valid = 1'($urandom);
+        be_redirect = {$urandom, $urandom};
+        be_resolve_valid = 1'($urandom);
+        be_resolve = {$urandom, $urandom, $urandom};
+      end
+      2: begin
+        be_redirect_valid = noise_redirect_valid;
+        be_redirect = noise_redirect;
+        be_resolve_valid = noise_resolve_valid;
+        be_resolve = noise_resolve;
+      end
+      default: ;
+    endcase
+  endfunction
+
   always @(negedge clk) begin
     if (reset_cycles > 0) begin
       rst_n = 1'b0;
       reset_cycles--;
+      low_run++;
       backend_reset();
       ifu_ready = 1'b0;
       be_redirect_valid = 1'b0;
       be_resolve_valid = 1'b0;
       be_redirect = '0;
       be_resolve = '0;
+      drive_reset_noise();
     end else begin
       rst_n = 1'b1;
+      ignore_outputs = low_run == 1;
+      low_run = 0;
       observe();
       engine();
       if (log_on) begin
@@ -832,6 +948,59 @@ module eyre_bpu_tb;
     reset_cycles = n;
     wait (reset_cycles == 0);
     @(posedge clk);
+  endtask
+
+  task automatic reset_for(int length, int noise);
+    @(posedge clk);
+    reset_noise = noise;
+    reset_cycles = length;
+    wait (reset_cycles == 0);
+    reset_noise = 0;
+
+    // A one-cycle reset ends before any edge has seen rst_n low
+    wait (after_reset == -1);
+  endtask
+
+  // The first restart goes out in cycle first, the last in cycle last, and ifu_ready is high.
+  // Squashes of index 0 follow two cycles after each, and the first target four after the last.
+  task automatic check_fetch_start(string what, int first, int last, addr_t target, int count);
+    int offer = last + 4;
+    wait (!req_valid);
+    wait (after_reset >= offer + count);
+    for (int c = 1; c < offer; c++) begin
+      bit squash = c == first + 2 || c == last + 2;
+      if (record_valid[c]) miss($sformatf("%s: ifu_valid in cycle %0d", what, c));
+      if (record_squash[c] != squash || (squash && record_squash_idx[c] != 7'd0))
+        miss($sformatf("%s: ifu_squash %b/%0d in cycle %0d", what, record_squash[c], record_squash_idx[c], c));
+    end
+    for (int j = 0; j < count; j++) begin
+      logic [127:0] t = record_target[offer + j];
+      addr_t        start = target + 47'(16 * j);
+      if (!record_valid[offer + j] || t[100:94] != 7'(j) || t[46:0] != start)
+        miss($sformatf("%s: cycle %0d offers %b entry %0d at %h, not entry %0d at %h", what, offer + j,
+                       record_valid[offer + j], t[100:94], t[46:0], j, start));
+      else if (t[127:105] != '0 || t[104:101] != 4'd15 || t[93:47] != start + 47'd16)
+        miss($sformatf("%s: entry %0d after reset is not a fall-through block from empty tables (%h)", what, j,
+                       t[127:94]));
+    end
+  endtask
+
+  // Credits from cycle 2 and the error flag tell whether a resolve packet was taken.
+  task automatic check_quiet(string what, int last_cycle, bit error, int credits_expected, bit fetching);
+    int live = 0;
+    wait (after_reset >= last_cycle);
+    for (int c = 1; c <= last_cycle; c++) begin
+      if (record_credit[c] != (c >= 2 && c < 2 + credits_expected)) begin
+        miss($sformatf("%s: be_credit %b in cycle %0d, %0d credits expected from cycle 2", what, record_credit[c], c,
+                       credits_expected));
+        break;
+      end
+    end
+    if (!fetching) begin
+      for (int c = 1; c <= last_cycle; c++) if (record_valid[c] || record_squash[c]) live++;
+      if (live > 0) miss($sformatf("%s: %0d cycles with ifu_valid or ifu_squash_valid and no restart", what, live));
+    end
+    if (record_target[last_cycle][127] != error) miss($sformatf("%s: error flag %b in cycle %0d", what, !error, last_cycle));
   endtask
 
   task automatic redirect(int kind, pick_t pick = PICK_OLDEST, addr_t target = '0);
@@ -1310,7 +1479,8 @@ module eyre_bpu_tb;
 
   task automatic test_reset();
     program_model p = random_program(47'h0000_0246_0000, 6, 10, 0, 3);
-    cycle_limit = 9000;
+    int           lengths [3] = '{1, 2, 3};
+    cycle_limit = 16000;
     exec_min = 3;
     exec_max = 7;
     replay_percent = 2;
@@ -1318,20 +1488,48 @@ module eyre_bpu_tb;
     start_program(p);
     cycles(700);
 
-    // Reset in mid-traffic, with the restart in the first cycle after it
-    for (int i = 0; i < 4; i++) begin
-      cycles($urandom_range(50, 300));
-      if (i == 1) while (!train_read_now) @(posedge clk);
-      if (i == 2) while (!be_redirect_valid) @(posedge clk);
-      reset_cycles = (i == 3) ? 1 : $urandom_range(1, 3);
-      wait (reset_cycles == 0);
-      req_kind = (i % 2) ? FLUSH : RESTART;
-      req_target = p.any_region();
-      req_valid = 1'b1;
+    // Resets in mid-traffic, each after a chosen event, and a restart in cycle 0, 1 or 2
+    for (int i = 0; i < 18; i++) begin
+      int    length = lengths[i % 3];
+      int    start = $urandom_range(0, 2);
+      int    kind = (i / 2) % 2 ? FLUSH : RESTART;
+      addr_t target = p.any_region();
+      string what;
+      if (i % 3 == 2) length = $urandom_range(3, 8);
+      what = $sformatf("reset %0d of %0d cycles", i, length);
+      cycles($urandom_range(40, 250));
+
+      // Error flag set, so that the reset must clear it
+      if (i % 4 == 1) begin
+        req_index = enq_now + 7'd8;
+        redirect(MISPREDICT, PICK_INDEX, p.entry);
+        cycles(8);
+        if (!dut_ifu_target[127]) miss($sformatf("%s: error flag not set before it", what));
+      end
+
+      case (i % 6)
+        0: while (!be_redirect_valid) @(posedge clk);
+        1: while (!train_read_now) @(posedge clk);
+        2: while (!be_resolve_valid) @(posedge clk);
+        3: while (!(dut_ifu_valid && ifu_ready)) @(posedge clk);
+        4: while (!dut_ifu_squash_valid) @(posedge clk);
+        default: while (queue_count < 2) @(posedge clk);
+      endcase
+      cycles($urandom_range(0, 2));
+
+      // Half of the resets see packets while rst_n is low, and half keep the backend
+      // quiet until cycle 11 so that the credit count after reset is exact
+      if (i % 2 == 0) commit_on = 1'b0;
+      reset_for(length, (i / 3) % 2);
+      ask_restart(kind, target);
+      req_at = start;
       wait (!req_valid);
-      if (since_reset != 0) miss($sformatf("restart sent in cycle %0d after reset", since_reset));
+      if (since_reset != start) miss($sformatf("%s: restart sent in cycle %0d, not %0d", what, since_reset, start));
+      check_fetch_start(what, start, start, target, 3);
+      wait (after_reset >= 11);
+      commit_on = 1'b1;
       settle();
-      cycles(600);
+      cycles($urandom_range(150, 350));
     end
 
     // Packet tags 2 and 3 are dropped on arrival, and their credits with them
@@ -1356,6 +1554,75 @@ module eyre_bpu_tb;
     cycles(400);
   endtask
 
+  // Accesses in the first cycles after reset. Fetch and commit stay off, so that every
+  // output after reset comes from these accesses alone.
+  task automatic test_reset_restart();
+    addr_t        x = 47'h0000_0488_0000;
+    addr_t        y = x + 47'h2000;
+    program_model p = new();
+    int           lengths [4] = '{1, 2, 3, 6};
+    int           trial = 0;
+    cycle_limit = cyc + 12000;
+    p.entry = x;
+    p.regions.push_back(x);
+    p.regions.push_back(y);
+    prog = p;
+    exec_on = 1'b0;
+    commit_on = 1'b0;
+    ready_force = 1;
+
+    // One restart in cycle 0, 1 or 2, with random packets while rst_n is low
+    foreach (lengths[i]) begin
+      for (int start = 0; start < 3; start++) begin
+        string what = $sformatf("restart in cycle %0d after a reset of %0d cycles", start, lengths[i]);
+        reset_for(lengths[i], 1);
+        ask_restart(trial % 2 ? FLUSH : RESTART, x);
+        req_at = start;
+        check_fetch_start(what, start, start, x, 4);
+        check_quiet(what, 40, 1'b0, 8, 1'b1);
+        trial++;
+      end
+    end
+
+    // Two restarts in the first three cycles: the second one decides
+    for (int i = 0; i < 3; i++) begin
+      int    first = (i == 2) ? 1 : 0;
+      int    second = (i == 0) ? 1 : 2;
+      string what = $sformatf("restarts in cycles %0d and %0d after reset", first, second);
+      reset_for(lengths[i], 1);
+      ask_restart(RESTART, x);
+      req_at = first;
+      wait (!req_valid);
+      ask_restart(FLUSH, y);
+      req_at = second;
+      check_fetch_start(what, first, second, y, 3);
+    end
+
+    // A restart, a misprediction, a stale commit or a packet of tag 2 while rst_n is low
+    // is dropped, and a packet in cycle 0 is taken
+    for (int i = 0; i < 8; i++) begin
+      bit          low = i < 4;
+      logic [95:0] packet = (i % 2) ? {2'd2, 94'h3a5} : commit_packet(7'd17, '0);
+      string       what;
+      noise_redirect_valid = low && i != 3;
+      noise_redirect = restart_packet(i % 3 == 0 ? MISPREDICT : i % 3 == 1 ? RESTART : FLUSH, 7'(i), y);
+      noise_resolve_valid = low;
+      noise_resolve = packet;
+      what = $sformatf("%0s %0s", (i % 2) ? "packet of tag 2" : "stale commit", low ? "while rst_n is low" : "in cycle 0");
+      reset_for(lengths[i % 4], 2);
+      if (!low) begin
+        pkt_q.push_back(packet);
+        pkt_free_q.push_back(1'b1);
+      end
+      check_quiet(what, 40, !low, (!low && i % 2 == 0) ? 9 : 8, 1'b0);
+    end
+    noise_redirect_valid = 1'b0;
+    noise_resolve_valid = 1'b0;
+    ready_force = -1;
+  endtask
+
+  // Tables take part once their sweep after reset has ended. An update whose table read
+  // falls in the last sweep cycle writes nothing, one a cycle later writes the BTB.
   task automatic test_learn();
     program_model p = learning_program(47'h0000_0341_0000);
     cycle_limit = 56000;
@@ -1837,6 +2104,7 @@ module eyre_bpu_tb;
       "queue":           test_queue();
       "credits":         test_credits();
       "reset":           test_reset();
+      "reset_restart":   test_reset_restart();
       "learn":           test_learn();
       "random":          test_random();
       "restart_queued":  test_restart_queued();
