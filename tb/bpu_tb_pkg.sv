@@ -4,6 +4,8 @@ package bpu_tb_pkg;
   typedef logic [46:0] addr_t;
   typedef logic [6:0]  index_t;
 
+  localparam int UBTB_ENTRIES = 24;    // default of the design's parameter
+
   // BRANCH TYPES
   localparam int COND  = 0;
   localparam int JUMP  = 1;
@@ -494,9 +496,9 @@ package bpu_tb_pkg;
   endfunction
 
   // uBTB PROGRAM
-  // A clock block, thirty blocks that each hold conditionals at positions 7
-  // and 15, both going to the next block, and a jump back: 32 taken blocks for
-  // 32 uBTB entries. Per entry the commits repeat (7 T) (15 T) (15 N) (15 T)
+  // A clock block, UBTB_ENTRIES - 2 blocks that each hold conditionals at
+  // positions 7 and 15, both going to the next block, and a jump back: one taken
+  // block per uBTB entry. Per entry the commits repeat (7 T) (15 T) (15 N) (15 T)
   // (15 N): a taken end that moves, and increments from 1 between decrements.
   function automatic program_model ubtb_program(addr_t z);
     program_model p = new();
@@ -505,7 +507,7 @@ package bpu_tb_pkg;
     p.regions.push_back(z);
     clock = site(COND, z + 47'd16, LOOP, 5);
     p.add(z + 47'd15, clock);
-    for (int k = 1; k <= 30; k++) begin
+    for (int k = 1; k <= UBTB_ENTRIES - 2; k++) begin
       addr_t a = z + 47'(k * 16);
       s = site(COND, a + 47'd16, FOLLOW);
       s.source = clock;
@@ -513,7 +515,7 @@ package bpu_tb_pkg;
       p.add(a + 47'd7, s);
       p.add(a + 47'd15, site(COND, a + 47'd16, LOOP, 2));
     end
-    p.add(z + 47'h1f0, site(JUMP, z));
+    p.add(z + 47'((UBTB_ENTRIES - 1) * 16), site(JUMP, z));
     return p;
   endfunction
 

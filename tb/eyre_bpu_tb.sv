@@ -1003,6 +1003,21 @@ module eyre_bpu_tb;
     if (record_target[last_cycle][127] != error) miss($sformatf("%s: error flag %b in cycle %0d", what, !error, last_cycle));
   endtask
 
+  // Restarts at a with ifu_ready low and reads the uBTB's answer from the first target.
+  task automatic ubtb_probe(addr_t a, bit hit, string when);
+    logic [127:0] t;
+    ready_force = 0;
+    ask_restart(RESTART, a, -1, -1, 1'b1);
+    wait (!req_valid);
+    cycles(10);
+    t = dut_ifu_target;
+    if (!dut_ifu_valid || t[46:0] != a || t[100:94] != bpu_commit)
+      miss($sformatf("uBTB %s: no target at %h after the restart", when, a));
+    else if ((t[126:125] == 2'd1 && t[105] && t[93:47] == a + 47'd16) != hit)
+      miss($sformatf("uBTB %s: block %h %0s (source %0d, next %h)", when, a, hit ? "missed" : "hit", t[126:125],
+                     t[93:47]));
+  endtask
+
   task automatic redirect(int kind, pick_t pick = PICK_OLDEST, addr_t target = '0);
     @(posedge clk);
     req_kind = kind;
@@ -1623,6 +1638,42 @@ module eyre_bpu_tb;
 
   // Tables take part once their sweep after reset has ended. An update whose table read
   // falls in the last sweep cycle writes nothing, one a cycle later writes the BTB.
+  // Allocations fill the uBTB in turn, and the one after the last entry replaces the first.
+  task automatic test_ubtb_size();
+    addr_t        x = 47'h0000_05aa_0000;
+    addr_t        y = x + 47'h1000;
+    program_model p = new();
+    index_t       last = 7'(UBTB_ENTRIES - 1);
+    cycle_limit = cyc + 8000;
+    p.entry = x;
+    p.regions.push_back(x);
+    p.regions.push_back(y);
+    reset_dut(2);
+    exec_on = 1'b0;
+    commit_on = 1'b0;
+    start_program(p);
+
+    // uBTB alone, so that the first target after a restart shows the uBTB's answer
+    send_packet(config_packet(7'd8, 7'd16, 7'd32, 7'd64, 7'd8, 7'd16, 7'd32, 10'h001, 9'h000));
+    accept_through(last);
+    for (int i = 0; i < UBTB_ENTRIES; i++) commit_through(7'(i), jump_at(15, x + 47'(16 * (i + 1))));
+    wait_handled();
+    for (int i = 0; i < UBTB_ENTRIES; i++) ubtb_probe(x + 47'(16 * i), 1'b1, "filled");
+
+    // One allocation more
+    ubtb_probe(y, 1'b0, "filled");
+    ready_force = 1;
+    @(posedge clk);
+    while (held.size() == 0) @(posedge clk);
+    ready_force = 0;
+    commit_through(held[0].idx, jump_at(15, y + 47'd16));
+    wait_handled();
+    ubtb_probe(x, 1'b0, "one allocation after full");
+    for (int i = 1; i < UBTB_ENTRIES; i++) ubtb_probe(x + 47'(16 * i), 1'b1, "one allocation after full");
+    ubtb_probe(y, 1'b1, "one allocation after full");
+    ready_force = -1;
+  endtask
+
   task automatic test_learn();
     program_model p = learning_program(47'h0000_0341_0000);
     cycle_limit = 56000;
@@ -2105,6 +2156,7 @@ module eyre_bpu_tb;
       "credits":         test_credits();
       "reset":           test_reset();
       "reset_restart":   test_reset_restart();
+      "ubtb_size":       test_ubtb_size();
       "learn":           test_learn();
       "random":          test_random();
       "restart_queued":  test_restart_queued();
