@@ -54,7 +54,7 @@
       "+test=overrides +seed=3",
       "+test=queue +seed=4",
       "+test=credits +seed=5",
-      "+test=reset,reset_restart,ubtb_size +seed=6",
+      "+test=reset,reset_restart,reset_sweep,ubtb_size +seed=6",
       "+test=learn +seed=7",
       "+test=random +seed=11",
       "+test=random +seed=12",

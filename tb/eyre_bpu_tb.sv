@@ -1638,6 +1638,49 @@ module eyre_bpu_tb;
 
   // Tables take part once their sweep after reset has ended. An update whose table read
   // falls in the last sweep cycle writes nothing, one a cycle later writes the BTB.
+  localparam int SWEEP_LAST = 256;    // last cycle of the sweep after reset
+  localparam int TRAIN_READ = 4;      // cycles from a commit's send to its table read
+
+  task automatic test_reset_sweep();
+    addr_t        x = 47'h0000_0599_0000;
+    program_model p = new();
+    cycle_limit = cyc + 4000;
+    p.entry = x;
+    p.regions.push_back(x);
+    for (int i = 0; i < 2; i++) begin
+      int           sent = SWEEP_LAST - TRAIN_READ + i;
+      bit           written;
+      logic [127:0] t;
+      reset_dut(2);
+      exec_on = 1'b0;
+      commit_on = 1'b0;
+      start_program(p);
+      accept_through(7'd3);
+
+      // Entry 0 ends with a jump that the tables do not know, so its commit needs an update
+      wait (since_reset == sent);
+      commit_through(7'd0, jump_at(15, x + 47'd16));
+      wait_handled();
+
+      // The uBTB now predicts the jump, and s3 keeps it only if the BTB was written
+      ready_force = 0;
+      ask_restart(RESTART, x, -1, -1, 1'b1);
+      wait (!req_valid);
+      cycles(12);
+      t = dut_ifu_target;
+      written = t[126:125] == 2'd1 && t[105];
+      if (!dut_ifu_valid || t[46:0] != x || t[100:94] != 7'd1)
+        miss($sformatf("sweep trial %0d: no target of entry 1 at %h after the restart", i, x));
+      else if (written && i == 0)
+        miss($sformatf("commit sent in cycle %0d after reset: BTB written by a table read in cycle %0d, in the sweep",
+                       sent, sent + TRAIN_READ));
+      else if (!written && i == 1)
+        miss($sformatf("commit sent in cycle %0d after reset: BTB not written by a table read in cycle %0d (source %0d)",
+                       sent, sent + TRAIN_READ, t[126:125]));
+      ready_force = -1;
+    end
+  endtask
+
   // Allocations fill the uBTB in turn, and the one after the last entry replaces the first.
   task automatic test_ubtb_size();
     addr_t        x = 47'h0000_05aa_0000;
@@ -2156,6 +2199,7 @@ module eyre_bpu_tb;
       "credits":         test_credits();
       "reset":           test_reset();
       "reset_restart":   test_reset_restart();
+      "reset_sweep":     test_reset_sweep();
       "ubtb_size":       test_ubtb_size();
       "learn":           test_learn();
       "random":          test_random();
