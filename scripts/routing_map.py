@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Track usage of the detailed route per tile and layer: routing_map.py DEF OUT.csv [TILE_UM]."""
+"""Track usage per tile and layer of a detailed route (DEF) or a global route (guide file).
+
+routing_map.py DEF|GUIDE OUT.csv [TILE_UM]
+"""
 import collections
 import re
 import sys
@@ -53,11 +56,36 @@ def net_segments(text, units):
             x, y = new_x, new_y
 
 
+# A guide box stands for one wire along its longer side, through its centre. Guides are in database
+# units, 1000 per um in this database.
+GUIDE_UNITS = 1000.0
+
+
+def guide_segments(path):
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if len(words) != 5:
+                continue
+            try:
+                x0, y0, x1, y1 = (float(word) / GUIDE_UNITS for word in words[:4])
+            except ValueError:
+                sys.exit(f"{path}:{number}: unreadable guide line: {line.strip()}")
+            layer = words[4]
+            if layer not in LAYERS:
+                continue
+            if x1 - x0 >= y1 - y0:
+                yield layer, x0, (y0 + y1) / 2, x1, (y0 + y1) / 2
+            else:
+                yield layer, (x0 + x1) / 2, y0, (x0 + x1) / 2, y1
+
+
 def main():
     source, target = sys.argv[1:3]
     tile = float(sys.argv[3]) if len(sys.argv) > 3 else 5.0
     length = collections.defaultdict(float)
-    for layer, x0, y0, x1, y1 in segments(source):
+    pieces = guide_segments(source) if source.endswith(".guide") else segments(source)
+    for layer, x0, y0, x1, y1 in pieces:
         # split the segment at tile edges
         if y0 == y1:
             low, high, fixed, axis = min(x0, x1), max(x0, x1), y0, "x"

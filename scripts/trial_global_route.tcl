@@ -9,3 +9,4 @@ if { $::env(TRIAL_LAYER_ADJUSTMENT) } {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
 }
 global_route -congestion_report_file $::env(GRT_REPORT) -allow_congestion -verbose
+write_guides [file dirname $::env(GRT_REPORT)]/route.guide
