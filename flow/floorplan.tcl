@@ -27,27 +27,19 @@ foreach inst [$block getInsts] {
 utl::info FLW 902 "$swapped flops rebuilt as scan flops."
 
 # OUTLINE
-# The core holds the synthesized cells, scan flops included, and the macros at the starting utilization.
+# Fixed at RTL freeze. At 53% the frozen netlist would need a die of 39,123 um2, above the die-area
+# goal of 37,600 to 38,400 um2, so the die is held at 222.102 x 172.8 um (38,379 um2, aspect 1.29) and
+# the start is at 54.1%. Core edges lie on the sites and on the groups of eight rows.
+set ::env(CORE_AREA) {2.16 2.16 219.942 170.64}
+set ::env(DIE_AREA) {0 0 222.102 172.8}
+
 set cell_area 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
 }
 set dbu [$block getDbUnitsPerMicron]
-set core_area [expr {$cell_area / $::env(OUTLINE_UTILIZATION)}]
-
-# Rows come in groups of eight (2.16 um), on which macro pins meet the M4 tracks.
-set site [[$db findMaster $::env(TAP_CELL_NAME)] getSite]
-set step_x [$site getWidth]
-set step_y [expr {8 * [$site getHeight]}]
-set height [expr {round(sqrt($core_area / $::env(OUTLINE_ASPECT)) / $step_y) * $step_y}]
-set width [expr {round($core_area / $height / $step_x) * $step_x}]
-set margin $step_y
-
-set core [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
-set die [list 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
-set ::env(CORE_AREA) [lmap value $core {expr {double($value) / $dbu}}]
-set ::env(DIE_AREA) [lmap value $die {expr {double($value) / $dbu}}]
-utl::info FLW 903 [format "Cells and macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%, aspect %.3f." \
-    [expr {$cell_area / $dbu / $dbu}] [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] \
-    [expr {100.0 * $cell_area / $width / $height}] [expr {double($width) / $height}]]
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+utl::info FLW 903 [format "Cells and macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%." \
+    [expr {$cell_area / $dbu / $dbu}] [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] \
+    [expr {100.0 * $cell_area / $dbu / $dbu / ($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]]
