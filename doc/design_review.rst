@@ -103,3 +103,8 @@ A row marked open has no test or record yet.
      - serious
      - None needed. The first block after a redirect may take the 64th slot but never a 65th. At 64 entries s1 waits for a commit.
      - ``test=full_twice`` (two redirects at a full queue, 40 cycles held at 64 entries, resumption after commits), and a check in every run that at most 64 entries are valid.
+   * - R18
+     - Registered reset, reviewed from the requirements and the specification alone. With the first version of the change the valid outputs still showed the logic's old state in cycle 0 after a one-cycle reset, so the backend counted a ninth credit. The review then worked resets of one, two and ten cycles through traffic, sweeps and updates and found only wording faults: the table row for a one-cycle pulse, "every register" where the east valid registers keep ``rst_n``, no statement that only a redirect may come before the first credit, the error flag in cycle 0, and the path from the reset register through the output ANDs.
+     - serious (the credit), minor (the rest)
+     - The three valid outputs are ANDed with the reset register. The interface and the specification state the cycle-0 rules, the credit rule after reset and the output path, which sign-off times against the output budgets.
+     - ``test=reset`` and ``test=reset_restart`` (resets of 1 to 8 cycles in mid-traffic, restarts in cycles 0 to 2, transfers while ``rst_n`` is low dropped) and the reset-window check in every run. The first version failed ``test=reset`` seed 6 with nine credits.

@@ -535,15 +535,18 @@ cycle          ``rst_n``    registers            ``ifu_valid``, ``ifu_squash_val
                                                  ``be_credit``                          ``ifu_squash_idx``
 ============== ============ ==================== ====================================== ============================
 ``a``          low          run                  driven by the logic                    driven by the logic
-``a + 1``      low          reset at the end     0                                      driven by the logic
+``a + 1``      low [#]_     reset at the end     0                                      driven by the logic
 ``a + 2`` to 0 low, high in reset at the end     0                                      0
                cycle 0
 1              high         run                  0                                      0
 2 to 9         high         run                  driven by the logic, ``be_credit`` 1   driven by the logic
 ============== ============ ==================== ====================================== ============================
 
+.. [#] High when ``a = -1``, and the next row is then empty.
+
 * ``be_redirect_valid`` and ``be_resolve_valid`` are accepted in every cycle with ``rst_n`` high, cycle 0 included, and ignored in every cycle with ``rst_n`` low. A transfer in cycle 0 is captured and acts in cycle 1. A redirect or resolve packet sent while ``rst_n`` is low is dropped.
-* A single cycle with ``rst_n`` low is a full reset. For such a pulse (``a = -1``) the valid outputs are low in cycles 0 and 1, while ``ifu_target`` and ``ifu_squash_idx`` can still show their old values in cycle 0.
+* A single cycle with ``rst_n`` low is a full reset. For such a pulse (``a = -1``) the valid outputs are low in cycles 0 and 1, while ``ifu_target`` (its error flag included) and ``ifu_squash_idx`` can still show their old values in cycle 0.
+* Only a redirect may be sent before the first credit. A resolve packet needs a credit, and the first one arrives in cycle 2.
 * ``ifu_ready`` has no lasting effect while the valid outputs are held low, and nothing the block does in cycles ``a + 1`` to 0 survives the reset.
 
 After the reset the FTQ and resolve queue are empty, the uBTB is invalid, the return stack is zero, history is zero, configuration is at its defaults and the run flag is clear.

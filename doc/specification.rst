@@ -244,11 +244,13 @@ The SDC names its clock ``core_clk``, with a period of 1,111 ps in mode ``func``
 It is the core's reset, synchronized by the core's reset controller, so the block contains no synchronizer.
 The scan flop of ASAP7 has no asynchronous reset, which also favours a synchronous reset.
 
-We register ``rst_n`` once at the top, and every register with a reset value and every clock-gate enable takes its reset from that register.
+We register ``rst_n`` once at the top, and every other register with a reset value and every clock-gate enable takes its reset from that register.
 The port-register skew limit (section Timing budgets) counts every register that a port reaches.
 With ``rst_n`` wired to every register with a reset value, the sign-off run of the routed pass (run B of commit 67ce04c) counted 1,616 port registers and missed the limit at 23 of them.
 Registered this way, ``rst_n`` reaches three flops: the reset register and the valid registers of the two east inputs, which keep ``rst_n`` so that a transfer in the first cycle with ``rst_n`` high is captured.
+The east valid registers are out of reset from cycle 0, and the logic behind them first uses what they capture in cycle 1, when it has left reset, so no port accepts a transfer into logic that is in reset.
 The reset register is placed near the south pins, and the flow buffers its net to the rest of the block.
+The ANDs on the three valid outputs put the reset register in front of those ports, and these paths are timed against the west and east output budgets like any other register-to-output path.
 
 The logic therefore runs in the first cycle with ``rst_n`` low and leaves reset one cycle after ``rst_n`` rises.
 Counting the first cycle with ``rst_n`` high as cycle 0, the credits return in cycles 2 to 9 and the tables are swept in cycles 1 to 256.
