@@ -148,8 +148,9 @@ module eyre_bpu_tb;
   );
 
   // RESET WINDOW
-  // Outputs are sampled at the edge that ends their cycle. The logic takes its reset from a
-  // register, so with rst_n low in cycles a to -1 the outputs may stay live in cycles a and a + 1.
+  // Outputs are sampled at the edge that ends their cycle. The logic takes its reset from a register,
+  // so with rst_n low in cycles a to -1 it still drives every output in cycle a, and ifu_target and
+  // ifu_squash_idx in cycle a + 1. The valid outputs are gated by that register and drop in cycle a + 1.
   localparam int RECORD_CYCLES = 64;
 
   int           low_count = 0;
@@ -159,8 +160,8 @@ module eyre_bpu_tb;
   bit           early_packet = 1'b0;     // resolve packet sent in cycles 0 to 9
   int           window_misses = 0;
   int           resets_seen = 0;
-  int           resets_live = 0;         // outputs still live after rst_n fell
-  bit           live_now = 1'b0;
+  int           resets_live = 0;         // outputs driven in cycle a
+  int           resets_data_late = 0;    // ifu_target or ifu_squash_idx driven in cycle a + 1
   bit           record_valid [RECORD_CYCLES];
   bit           record_squash [RECORD_CYCLES];
   logic [6:0]   record_squash_idx [RECORD_CYCLES];
@@ -173,12 +174,16 @@ module eyre_bpu_tb;
       miss($sformatf("reset of %0d cycles from cycle %0d: %s", reset_length, reset_first_cycle, what));
   endfunction
 
-  function automatic void expect_reset_values(string when);
-    if (dut_ifu_valid !== 1'b0 || dut_ifu_squash_valid !== 1'b0 || dut_ifu_squash_idx !== '0 ||
-        dut_ifu_target !== '0 || dut_be_credit !== 1'b0)
-      window_miss($sformatf("%s: ifu_valid %b, ifu_squash %b/%0d, ifu_target %h, be_credit %b, not the reset values",
-                            when, dut_ifu_valid, dut_ifu_squash_valid, dut_ifu_squash_idx, dut_ifu_target,
-                            dut_be_credit));
+  function automatic void expect_valids_low(string when);
+    if (dut_ifu_valid !== 1'b0 || dut_ifu_squash_valid !== 1'b0 || dut_be_credit !== 1'b0)
+      window_miss($sformatf("%s: ifu_valid %b, ifu_squash_valid %b, be_credit %b, not all low", when, dut_ifu_valid,
+                            dut_ifu_squash_valid, dut_be_credit));
+  endfunction
+
+  function automatic void expect_data_zero(string when);
+    if (dut_ifu_target !== '0 || dut_ifu_squash_idx !== '0)
+      window_miss($sformatf("%s: ifu_target %h, ifu_squash_idx %0d, not zero", when, dut_ifu_target,
+                            dut_ifu_squash_idx));
   endfunction
 
   always @(posedge clk) begin
@@ -186,16 +191,15 @@ module eyre_bpu_tb;
       if (low_count == 0) begin
         reset_first_cycle = cyc;
         resets_seen++;
-        live_now = 1'b0;
       end
       low_count++;
       reset_length = low_count;
       after_reset = -1;
-      if (low_count <= 2 && !live_now && (dut_ifu_valid || dut_ifu_squash_valid || dut_be_credit)) begin
-        live_now = 1'b1;
+      if (low_count == 1 && (dut_ifu_valid || dut_ifu_squash_valid || dut_be_credit || dut_ifu_target != '0))
         resets_live++;
-      end
-      if (low_count >= 3) expect_reset_values($sformatf("cycle a+%0d", low_count - 1));
+      if (low_count == 2 && (dut_ifu_target != '0 || dut_ifu_squash_idx != '0)) resets_data_late++;
+      if (low_count >= 2) expect_valids_low($sformatf("cycle a+%0d", low_count - 1));
+      if (low_count >= 3) expect_data_zero($sformatf("cycle a+%0d", low_count - 1));
     end else begin
       if (low_count > 0) begin
         low_count = 0;
@@ -213,12 +217,12 @@ module eyre_bpu_tb;
         record_credit[after_reset] = dut_be_credit;
       end
 
-      if (after_reset == 0 && reset_length == 1 && !live_now && (dut_ifu_valid || dut_ifu_squash_valid || dut_be_credit)) begin
-        live_now = 1'b1;
-        resets_live++;
-      end
+      // A one-cycle pulse makes cycle 0 the cycle a + 1, where the data outputs may still be driven
+      if (after_reset == 0 && reset_length == 1 && (dut_ifu_target != '0 || dut_ifu_squash_idx != '0))
+        resets_data_late++;
+      if (after_reset == 0 || after_reset == 1) expect_valids_low($sformatf("cycle %0d", after_reset));
       if ((after_reset == 0 && reset_length >= 2) || after_reset == 1)
-        expect_reset_values($sformatf("cycle %0d", after_reset));
+        expect_data_zero($sformatf("cycle %0d", after_reset));
       if (after_reset >= 2 && after_reset <= 9 && dut_be_credit !== 1'b1)
         window_miss($sformatf("be_credit %b in cycle %0d", dut_be_credit, after_reset));
       if (after_reset == 10 && !early_packet && dut_be_credit !== 1'b0)
@@ -245,7 +249,7 @@ module eyre_bpu_tb;
              count_restart_commit, count_redirect_override_commit, count_override_suppressed,
              cover_phase[0], cover_phase[1], cover_phase[2], cover_phase[3], count_override_squash,
              count_override_withdraw, cover_stack_loss, credits_min, credits_max);
-    $display("COVER resets=%0d live_after_reset_asserted=%0d", resets_seen, resets_live);
+    $display("COVER resets=%0d live_in_cycle_a=%0d data_in_cycle_a+1=%0d", resets_seen, resets_live, resets_data_late);
     $display("COVER restart_kept=%0d restart_outside=%0d accept_override=%0d/%0d/%0d stale_squashed=%0d full_after_redirect=%0d",
              cover_restart_kept, cover_restart_outside, cover_accept_override, cover_resent, cover_resend_flushed,
              cover_stale_squashed, cover_full_after_redirect);
@@ -333,8 +337,6 @@ module eyre_bpu_tb;
   logic [63:0]  noise_redirect = '0;
   bit           noise_resolve_valid = 1'b0;
   logic [95:0]  noise_resolve = '0;
-  int           low_run = 0;
-  bit           ignore_outputs = 1'b0;    // cycle 0 after a one-cycle reset, whose outputs may still be live
 
   // Requests from the test sequences
   typedef enum int {PICK_OLDEST, PICK_YOUNGEST, PICK_MIDDLE, PICK_NOW, PICK_INDEX, PICK_SAME} pick_t;
@@ -679,7 +681,7 @@ module eyre_bpu_tb;
 
   // ONE CYCLE OF FETCH AND BACKEND
   task automatic engine();
-    bit           valid = dut_ifu_valid && !ignore_outputs;
+    bit           valid = dut_ifu_valid;
     logic [127:0] tgt = dut_ifu_target;
     bit           ready;
     bit           red_sent = 1'b0;
@@ -694,7 +696,7 @@ module eyre_bpu_tb;
     if (pkt_anchor_q.size() < pkt_q.size()) pkt_anchor_q.push_back(1'b0);
 
     // Squash
-    if (dut_ifu_squash_valid && !ignore_outputs) begin
+    if (dut_ifu_squash_valid) begin
       index_t sq = dut_ifu_squash_idx;
       for (int i = held.size() - 1; i >= 0; i--) begin
         if (index_t'(held[i].idx - sq) < 7'd64) begin
@@ -800,7 +802,7 @@ module eyre_bpu_tb;
       packets_sent++;
       if (red_sent) cover_redirect_commit++;
     end
-    if (dut_be_credit && !ignore_outputs) credits++;
+    if (dut_be_credit) credits++;
     if (credits + credits_lost > 8) miss($sformatf("cycle %0d: backend holds %0d credits", cyc, credits));
     if (credits < credits_min) credits_min = credits;
     if (credits > credits_max) credits_max = credits;
@@ -917,7 +919,6 @@ module eyre_bpu_tb;
     if (reset_cycles > 0) begin
       rst_n = 1'b0;
       reset_cycles--;
-      low_run++;
       backend_reset();
       ifu_ready = 1'b0;
       be_redirect_valid = 1'b0;
@@ -927,8 +928,6 @@ module eyre_bpu_tb;
       drive_reset_noise();
     end else begin
       rst_n = 1'b1;
-      ignore_outputs = low_run == 1;
-      low_run = 0;
       observe();
       engine();
       if (log_on) begin
