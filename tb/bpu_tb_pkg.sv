@@ -519,4 +519,23 @@ package bpu_tb_pkg;
     return p;
   endfunction
 
+  // BTB ROW PROGRAM
+  // Four blocks share each BTB row, four rows in each bank, and each block ends in an always-taken
+  // conditional. The blocks of a row take its ways in turn, and the branch in way k of row r sits at
+  // line position 4k + (k + r) % 4, so that every way of a bank meets each of its four TAGE slots.
+  function automatic program_model row_program(addr_t x);
+    program_model p = new();
+    addr_t        start [32];
+    p.entry = x;
+    p.regions.push_back(x);
+    for (int i = 0; i < 32; i++) start[i] = x + 47'((i % 4) * 'h2000 + (i / 4 % 4) * 'h20 + (i / 16) * 'h10);
+    for (int i = 0; i < 32; i++) begin
+      int way = i % 4;
+      int row = i / 4 % 4;
+      p.add(start[i] + 47'(4 * way + (way + row) % 4), site(COND, start[(i + 1) % 32], ALWAYS));
+    end
+    return p;
+  endfunction
+
+
 endpackage

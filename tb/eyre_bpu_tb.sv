@@ -1489,6 +1489,7 @@ module eyre_bpu_tb;
     start_program(stack_program, FLUSH);
     cycles(1500);
     if (cover_stack_loss == 0) miss("no return predicted from an overwritten return-stack entry");
+
   endtask
 
   task automatic test_reset();
@@ -1714,11 +1715,12 @@ module eyre_bpu_tb;
     for (int i = 1; i < UBTB_ENTRIES; i++) ubtb_probe(x + 47'(16 * i), 1'b1, "one allocation after full");
     ubtb_probe(y, 1'b1, "one allocation after full");
     ready_force = -1;
+
   endtask
 
   task automatic test_learn();
     program_model p = learning_program(47'h0000_0341_0000);
-    cycle_limit = 56000;
+    cycle_limit = 62000;
     exec_min = 3;
     exec_max = 5;
     commit_min = 1;
@@ -1750,6 +1752,15 @@ module eyre_bpu_tb;
       cycles(2500 + 23 * i);
     end
 
+    // Every BTB way with a taken conditional in each TAGE slot of its bank, TAGE still off, so that
+    // the way's bias decides. The program starts once the BTB sweep is over, and its rows lie apart
+    // from those of the uBTB program, so the ways fill in program order.
+    send_packet(config_packet(7'd8, 7'd16, 7'd32, 7'd64, 7'd8, 7'd16, 7'd32, 10'h3c3, 9'h002));
+    wait_handled();
+    cycles(260);
+    start_program(row_program(47'h0000_036c_1000), FLUSH);
+    cycles(1500);
+
     // ITTAGE tags that differ in one folded bit, on each table in turn
     for (int i = 0; i < 3; i++) begin
       logic [2:0][6:0] length = {7'd8, 7'd8, 7'd8};
@@ -1759,6 +1770,7 @@ module eyre_bpu_tb;
       start_program(tag_program(47'h0000_0368_0000, 22), FLUSH);
       cycles(2500);
     end
+
   endtask
 
   task automatic test_random();
