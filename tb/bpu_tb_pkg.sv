@@ -537,5 +537,20 @@ package bpu_tb_pkg;
     return p;
   endfunction
 
+  // SELF-LOOP PROGRAM
+  // Three jumps, then a block that loops on itself three times in six. Each exit comes back through
+  // a jump, so s1 looks the block up in most cycles while its uBTB counter crosses the taken threshold.
+  function automatic program_model self_loop_program(addr_t z);
+    program_model p = new();
+    addr_t        loop = z + 47'h100;
+    p.entry = z;
+    p.regions.push_back(z);
+    p.add(z + 47'h003, site(JUMP, z + 47'h040));
+    p.add(z + 47'h047, site(JUMP, z + 47'h080));
+    p.add(z + 47'h08b, site(JUMP, loop));
+    p.add(loop + 47'h00f, site(COND, loop, PHASE, 3));
+    p.add(loop + 47'h011, site(JUMP, loop));
+    return p;
+  endfunction
 
 endpackage

@@ -1687,7 +1687,7 @@ module eyre_bpu_tb;
     addr_t        y = x + 47'h1000;
     program_model p = new();
     index_t       last = 7'(UBTB_ENTRIES - 1);
-    cycle_limit = cyc + 8000;
+    cycle_limit = cyc + 20000;
     p.entry = x;
     p.regions.push_back(x);
     p.regions.push_back(y);
@@ -1716,6 +1716,23 @@ module eyre_bpu_tb;
     ubtb_probe(y, 1'b1, "one allocation after full");
     ready_force = -1;
 
+    // uBTB counters written while s1 looks up the same entry. Each round flushes the uBTB and
+    // allocates five entries, so over 48 rounds the loop block takes every entry twice.
+    exec_on = 1'b1;
+    commit_on = 1'b1;
+    exec_min = 3;
+    exec_max = 5;
+    commit_min = 1;
+    commit_max = 3;
+    prog = self_loop_program(47'h0000_05ab_0000);
+    send_packet(default_config());
+    wait_handled();
+    for (int round = 0; round < 48; round++) begin
+      req_drain = 1'b1;
+      start_program(prog, FLUSH);
+      settle();
+      cycles(200);
+    end
   endtask
 
   task automatic test_learn();
