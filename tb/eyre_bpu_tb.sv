@@ -1490,6 +1490,9 @@ module eyre_bpu_tb;
     cycles(1500);
     if (cover_stack_loss == 0) miss("no return predicted from an overwritten return-stack entry");
 
+    // Calls and returns high in the address space
+    start_program(workload_program(47'h5a80_0777_0000, 40), FLUSH);
+    cycles(1000);
   endtask
 
   task automatic test_reset();
