@@ -553,4 +553,25 @@ package bpu_tb_pkg;
     return p;
   endfunction
 
+  // HISTORY PROGRAM
+  // Forty blocks without branches, a selector, ten more and an indirect jump whose target the
+  // selector picks. The jump sees the selector at history bit 10, out of reach of ITTAGE T1, and
+  // zeros in bits 11 to 50, so its T2 index and tag stay the same for any T2 length from 11 to 50.
+  function automatic program_model history_program(addr_t y);
+    program_model p = new();
+    branch_site   selector, s;
+    p.entry = y;
+    p.regions.push_back(y);
+    selector = site(COND, y + 47'h290, LOOP, 2);
+    p.add(y + 47'h28f, selector);
+    s = site(IJUMP, y + 47'h400);
+    s.targets.push_back(y + 47'h400);
+    s.targets.push_back(y + 47'h500);
+    s.source = selector;
+    p.add(y + 47'h333, s);
+    p.add(y + 47'h401, site(JUMP, y));
+    p.add(y + 47'h501, site(JUMP, y));
+    return p;
+  endfunction
+
 endpackage

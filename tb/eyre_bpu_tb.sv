@@ -1791,6 +1791,14 @@ module eyre_bpu_tb;
       cycles(2500);
     end
 
+    // ITTAGE T2 trained at length 16 must keep providing at length 40, since the history bits
+    // that the longer length adds are zero. T3 is off, so that T2 is the provider.
+    send_packet(config_packet(7'd8, 7'd16, 7'd32, 7'd64, 7'd8, 7'd16, 7'd32, 10'h2ff, 9'h1c0));
+    wait_handled();
+    start_program(history_program(47'h0000_036e_0000), FLUSH);
+    cycles(2000);
+    send_packet(config_packet(7'd8, 7'd16, 7'd32, 7'd64, 7'd8, 7'd40, 7'd32, 10'h2ff, 9'h000));
+    cycles(1000);
   endtask
 
   task automatic test_random();
