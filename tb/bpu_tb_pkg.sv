@@ -519,4 +519,59 @@ package bpu_tb_pkg;
     return p;
   endfunction
 
+  // BTB ROW PROGRAM
+  // Four blocks share each BTB row, four rows in each bank, and each block ends in an always-taken
+  // conditional. The blocks of a row take its ways in turn, and the branch in way k of row r sits at
+  // line position 4k + (k + r) % 4, so that every way of a bank meets each of its four TAGE slots.
+  function automatic program_model row_program(addr_t x);
+    program_model p = new();
+    addr_t        start [32];
+    p.entry = x;
+    p.regions.push_back(x);
+    for (int i = 0; i < 32; i++) start[i] = x + 47'((i % 4) * 'h2000 + (i / 4 % 4) * 'h20 + (i / 16) * 'h10);
+    for (int i = 0; i < 32; i++) begin
+      int way = i % 4;
+      int row = i / 4 % 4;
+      p.add(start[i] + 47'(4 * way + (way + row) % 4), site(COND, start[(i + 1) % 32], ALWAYS));
+    end
+    return p;
+  endfunction
+
+  // SELF-LOOP PROGRAM
+  // Three jumps, then a block that loops on itself three times in six. Each exit comes back through
+  // a jump, so s1 looks the block up in most cycles while its uBTB counter crosses the taken threshold.
+  function automatic program_model self_loop_program(addr_t z);
+    program_model p = new();
+    addr_t        loop = z + 47'h100;
+    p.entry = z;
+    p.regions.push_back(z);
+    p.add(z + 47'h003, site(JUMP, z + 47'h040));
+    p.add(z + 47'h047, site(JUMP, z + 47'h080));
+    p.add(z + 47'h08b, site(JUMP, loop));
+    p.add(loop + 47'h00f, site(COND, loop, PHASE, 3));
+    p.add(loop + 47'h011, site(JUMP, loop));
+    return p;
+  endfunction
+
+  // HISTORY PROGRAM
+  // Forty blocks without branches, a selector, ten more and an indirect jump whose target the
+  // selector picks. The jump sees the selector at history bit 10, out of reach of ITTAGE T1, and
+  // zeros in bits 11 to 50, so its T2 index and tag stay the same for any T2 length from 11 to 50.
+  function automatic program_model history_program(addr_t y);
+    program_model p = new();
+    branch_site   selector, s;
+    p.entry = y;
+    p.regions.push_back(y);
+    selector = site(COND, y + 47'h290, LOOP, 2);
+    p.add(y + 47'h28f, selector);
+    s = site(IJUMP, y + 47'h400);
+    s.targets.push_back(y + 47'h400);
+    s.targets.push_back(y + 47'h500);
+    s.source = selector;
+    p.add(y + 47'h333, s);
+    p.add(y + 47'h401, site(JUMP, y));
+    p.add(y + 47'h501, site(JUMP, y));
+    return p;
+  endfunction
+
 endpackage
