@@ -38,6 +38,26 @@ repair_design -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $::env(EYRE_ROUTE_SETUP_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(EYRE_ROUTE_HOLD_MARGIN) -max_iterations $::env(EYRE_HOLD_ITERATIONS) -verbose
 
+# LEFTOVER HOLD
+# Hold repair can leave endpoints that it does not mend. Each one with setup to spare gets a delay
+# cell in front of its pin. The endpoints are collected first, because a slack query frees the paths.
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+}
+set leftover 0
+foreach name $endpoints {
+    set pin [get_pins $name]
+    if {[get_property $pin slack_max] < 50} {
+        puts "Hold left at $name: setup slack [get_property $pin slack_max] ps"
+        continue
+    }
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin \
+        -buffer_name hold_leftover_$leftover -net_name hold_leftover_net_$leftover
+    incr leftover
+}
+utl::info FLW 932 "Route repair: $leftover delay cells on [llength $endpoints] hold endpoints left by repair."
+
 # LEGALIZE THE CHANGES ONLY
 # Cells that repair left alone are locked, so that only new and resized cells move.
 set changed {}

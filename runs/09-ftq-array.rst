@@ -1,0 +1,80 @@
+FTQ array as entry rows
+=======================
+
+Run B's router left 38,466 violations after its first pass.
+``scripts/drc_map.py`` placed its markers by region on run B's final database: the FTQ box (5.0 to 85.2 um by 34.4 to 116.0 um, which holds 95% of the entry cells) is 16.9% of the core and holds 66.9% of the markers, 365 per 100 um2 against 58.5 in the rest of the core.
+The sign-off DRC's M4 markers (M4.AUX.3, M4.S.1, M4.S.2) lie there too, 81% of them, and none lies within 2 um of a macro's pin edge.
+The macro channels are dense (128 per 100 um2) but small, 4.3% of the markers.
+
+.. code-block:: text
+
+   region       area um2 (share)  markers  share  per 100 um2  top layers
+   pin edge       3,122 (8.5%)        238   0.7%      7.6      M2 29%, M3 19%, M4 17%
+   over macro     9,994 (27.2%)        32   0.1%      0.3      M6 44%, V5 31%, M5 22%
+   channel        1,141 (3.1%)      1,459   4.3%    127.8      M2 57%, M3 21%, M4 11%
+   FTQ array      6,218 (16.9%)    22,692  66.9%    365.0      M2 39%, M4 23%, M3 20%
+   elsewhere     16,225 (44.2%)     9,492  28.0%     58.5      M2 52%, M3 24%, M4 14%
+
+The report file holds 33,913 of the 38,466 markers, because the router writes at most 10,000 of a type; the uncapped types put 68.8% in the FTQ box.
+
+Placement from the data flow
+----------------------------
+
+``flow/ftq_place.tcl`` runs before global placement.
+It finds the 64 entry clock gates and their 7,680 flops by name and fixes them in the strip west of the macro rows, which run B left empty.
+Each entry takes a band of nine rows, with its flops in four rows of 30 bit columns (1.836 um apart) and its clock gate in the middle row.
+Entries 0 to 31 stand below and 32 to 63 above a gap of 48 rows, which holds the output register and the buses to the pipeline.
+
+Trial 1 (RTL of commit 678e35a, netlist of run B) placed the rest around the fixed array.
+The wire length more than doubled (HPWL 898,171 um against 336,760 um in run B), and routability-driven placement inflated the cells by 93% (run B: 7%).
+The cause was the read multiplexer: synthesis had turned the one-hot AND-OR read into gates that pair arbitrary entries, so the first level of every bit's tree joined flops up to 150 um apart (bit 60 pairs entries 10 and 54, 12 and 44, 0 and 31).
+Commit e6f9665 reads both ports through a two-way select tree by index bit, so that the first level pairs neighbouring entries.
+Synthesized area grew by 3.7% (18,879 against 18,209 um2).
+
+Trial 2 (that RTL change on the same netlist otherwise) was judged by ``make trial-route`` on the repaired placement, against the same route of run B's placement.
+Usage is the worst layer of a 5 um tile, from the global router's guides (``scripts/routing_map.py``):
+
+.. code-block:: text
+
+                       run B placement   trial 2
+   wire length              710,363 um   668,046 um
+   overflow                     0            0
+   total usage              25.29%       22.68%
+   west strip (x < 58 um)   peak 0.971, 95th 0.927, mean 0.566   peak 0.827, 95th 0.741, mean 0.497
+   rest of the block        peak 0.979, 95th 0.773, mean 0.351   peak 0.893, 95th 0.723, mean 0.281
+
+The FTQ strip's peak fell below that of the rest of the block.
+Placement met setup after repair (+0.14 ps); the miss before repair (-124.8 ps) lay on the training queue, which the RTL freeze changes.
+
+Run C: the frozen RTL
+---------------------
+
+Run C builds the RTL of commit ab30ac0 (the select tree, uBTB at 24 entries, the training compare in stage A, the registered reset with gated valid outputs) with the fixed outline of commit 4817f82 and the FTQ array above, from an empty build folder: ``make synth``, ``make floorplan``, ``make place`` at 8 threads, ``make flow-cts`` at 8, ``make flow-grt`` at 10, ``make route`` at 12.
+
+.. code-block:: text
+
+   stage            run B (67ce04c)                         run C
+   placement        50,563 cells, WNS +3.27 ps              58,166 cells, WNS +1.56 ps (-99.99 before repair,
+                                                            u_train.b_mispredicted)
+   clock tree       setup +0.08, hold -2.72 ps,             setup +2.71, hold +5.04 ps,
+                    2,001 hold cells, 56,020 cells          1,431 hold cells, 62,837 cells
+   FTQ gated branch 145 to 170 ps below the gate            about 125 ps
+   global route     788,213 um, 0 overflow                  654,493 um, 0 overflow
+                    setup -68.94 ps, TNS -1,470 ps          setup -26.33 ps, TNS -253.5 ps
+                    hold +5.01 ps                           hold -6.50 ps (u_train.u_queue.head[0]/SI)
+   scan links       115,609 um                              44,631 um (driver to scan input, sum)
+
+Usage of the worst layer by 5 um tile from the global router's guides (``routing_grt_runB.png`` and ``routing_grt_runC.png``, red at the peak of each):
+
+.. code-block:: text
+
+                       run B                                 run C
+   run B's FTQ box      peak 1.046, 95th 1.006, mean 0.799    peak 0.834, 95th 0.783, mean 0.540
+   west strip           peak 1.046, 95th 0.982, mean 0.574    peak 0.834, 95th 0.765, mean 0.487
+   rest (x >= 58 um)    peak 1.023, 95th 0.796, mean 0.361    peak 0.888, 95th 0.727, mean 0.293
+
+The FTQ array's peak now lies below the rest of the block, and no new setup miss appeared: the worst paths at global route are the training compare into ``u_train.b_mispredicted`` and the FTQ read into the output register, both within 27 ps after repair.
+The rest of the logic now packs into the band between the macro rows, which holds the hottest tiles, while the area between ITTAGE T3 and the BTB stays empty.
+
+The select tree costs cells: the logic class grew from 35,974 to 44,163 cells after the tree, and run C places 58,166 cells against 50,563 in run B.
+The uBTB at 24 entries removed 572 flops.
