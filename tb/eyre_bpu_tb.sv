@@ -2009,12 +2009,14 @@ module eyre_bpu_tb;
     if (dut_ifu_target[127]) miss($sformatf("%s: error flag set", what));
   endtask
 
-  // Restart index beyond fetch, behind commit, or naming the entry committed in the same cycle
+  // Restart index beyond fetch, behind commit, or naming the entry committed in the same cycle.
+  // Case 3 is case 0 with the commit pointer at 20, so that the flush point has bit 4 set.
   task automatic outside_trial(program_model p, addr_t handler, int which);
     addr_t  x = p.entry;
     int     outside = cover_restart_outside;
-    index_t e = 7'd21;
-    index_t expected = 7'd10;
+    index_t kept = (which == 3) ? 7'd20 : 7'd10;
+    index_t e = kept + 7'd11;
+    index_t expected = kept;
     string  what = $sformatf("restart outside the window, case %0d", which);
 
     reset_dut(2);
@@ -2022,14 +2024,14 @@ module eyre_bpu_tb;
     commit_on = 1'b0;
     ready_force = 1;
     start_program(p);
-    accept_through(7'd19);
-    commit_through(7'd9, fall_through(x + 47'd144));
+    accept_through(kept + 7'd9);
+    commit_through(kept - 7'd1, fall_through(x + 47'(16 * (int'(kept) - 1))));
     wait_handled();
     cycles(4);
     if (dut_ifu_target[127]) miss($sformatf("%s: error flag set before it", what));
 
     arm_capture();
-    if (which == 0) begin
+    if (which == 0 || which == 3) begin
       ask_restart(RESTART, handler, e);
     end else if (which == 1) begin
       e = 7'd9;
@@ -2074,7 +2076,7 @@ module eyre_bpu_tb;
     // Everything accepted is committed, so the index equals the fetch pointer
     restart_trial(p, handler, other, 0, 7'd19);
 
-    for (int which = 0; which < 3; which++) outside_trial(p, handler, which);
+    for (int which = 0; which < 4; which++) outside_trial(p, handler, which);
     if (cover_restart_kept < 5) miss("too few restarts kept entries for queued commits");
   endtask
 
