@@ -1688,6 +1688,7 @@ module eyre_bpu_tb;
   task automatic test_ubtb_size();
     addr_t        x = 47'h0000_05aa_0000;
     addr_t        y = x + 47'h1000;
+    logic [127:0] t;
     program_model p = new();
     index_t       last = 7'(UBTB_ENTRIES - 1);
     cycle_limit = cyc + 20000;
@@ -1717,6 +1718,28 @@ module eyre_bpu_tb;
     ubtb_probe(x, 1'b0, "one allocation after full");
     for (int i = 1; i < UBTB_ENTRIES; i++) ubtb_probe(x + 47'(16 * i), 1'b1, "one allocation after full");
     ubtb_probe(y, 1'b1, "one allocation after full");
+    ready_force = -1;
+
+    // uBTB counter across a type change, in every entry. Each of 24 conditionals at position 7 falls
+    // to counter 0, and a jump at position 7 of a block 128 KB away, with the same tag, refreshes its
+    // entry with counter 3. The conditional's own refresh and one not-taken commit after it must then
+    // leave the entry taken.
+    for (int step = 0; step < 7; step++) begin
+      for (int k = 0; k < UBTB_ENTRIES; k++) begin
+        addr_t    cond_block = x + 47'h3000 + 47'(16 * k);
+        addr_t    jump_block = cond_block + 47'h1_0000;
+        addr_t    at = (step == 3) ? jump_block : cond_block;
+        addr_t    next = '0;                         // taken prediction on arrival, 0 for none
+        outcome_t out = not_taken(cond_block, 16'h0080);
+        if (step == 0 || step == 4) out = taken_at(7, COND, cond_block + 47'h40, 16'h0080, 16'h0080);
+        if (step == 3) out = jump_at(7, jump_block + 47'h40);
+        if (step == 1 || step >= 5) next = cond_block + 47'h40;
+        if (step == 4) next = jump_block + 47'h40;
+        if (step < 6) visit_block(at, out, t);
+        else probe_block(at, t);
+        expect_target($sformatf("uBTB type change, step %0d at %h", step, at), t, step > 0, next, 7);
+      end
+    end
     ready_force = -1;
 
     // uBTB counters written while s1 looks up the same entry. Each round flushes the uBTB and
@@ -1888,6 +1911,52 @@ module eyre_bpu_tb;
     out.mispredicted = 1'b1;
     return out;
   endfunction
+
+  function automatic outcome_t taken_at(int o, int y, addr_t dest, logic [15:0] m = '0, logic [15:0] k = '0);
+    outcome_t out = jump_at(o, dest);
+    out.y = 3'(y);
+    out.m = m;
+    out.k = k;
+    return out;
+  endfunction
+
+  function automatic outcome_t not_taken(addr_t a, logic [15:0] m);
+    outcome_t out = fall_through(a);
+    out.m = m;
+    return out;
+  endfunction
+
+  // Restarts at a with ifu_ready low and returns the target offered once s3 and s4 have acted on it.
+  task automatic probe_block(addr_t a, output logic [127:0] t);
+    ready_force = 0;
+    ask_restart(RESTART, a, -1, -1, 1'b1);
+    wait (!req_valid);
+    cycles(12);
+    t = dut_ifu_target;
+    if (!dut_ifu_valid || t[46:0] != a || t[100:94] != bpu_commit)
+      miss($sformatf("probe of %h: no target of entry %0d after the restart", a, bpu_commit));
+  endtask
+
+  // A probed target with the given source, ending in a taken branch at end_pos with the given next
+  // address, or not taken at 15 when next is 0
+  function automatic void expect_target(string what, logic [127:0] t, int source, addr_t next = '0, int end_pos = 15);
+    bit    taken = next != '0;
+    addr_t expected = taken ? next : t[46:0] + 47'd16;
+    if (t[126:125] != 2'(source) || t[105] != taken || t[104:101] != 4'(taken ? end_pos : 15) || t[93:47] != expected)
+      miss($sformatf("%s: source %0d taken %b end %0d next %h, not source %0d taken %b end %0d next %h", what,
+                     t[126:125], t[105], t[104:101], t[93:47], source, taken, taken ? end_pos : 15, expected));
+  endfunction
+
+  // Probes block a, then accepts it and commits it with the outcome out.
+  task automatic visit_block(addr_t a, outcome_t out, output logic [127:0] t);
+    probe_block(a, t);
+    ready_force = 1;
+    @(posedge clk);
+    while (held.size() == 0) @(posedge clk);
+    ready_force = 0;
+    commit_through(held[0].idx, out);
+    wait_handled();
+  endtask
 
   // Asks for a restart without waiting, so that it can follow an anchor packet.
   function automatic void ask_restart(int kind, addr_t target, int index = -1, int offset = -1, bit drain = 1'b0);
