@@ -1763,6 +1763,8 @@ module eyre_bpu_tb;
 
   task automatic test_learn();
     program_model p = learning_program(47'h0000_0341_0000);
+    addr_t        table_base = 47'h0000_0370_0000;
+    logic [127:0] t;
     cycle_limit = 62000;
     exec_min = 3;
     exec_max = 5;
@@ -1822,6 +1824,34 @@ module eyre_bpu_tb;
     cycles(2000);
     send_packet(config_packet(7'd8, 7'd16, 7'd32, 7'd64, 7'd8, 7'd40, 7'd32, 10'h2ff, 9'h000));
     cycles(1000);
+
+    // Tables trained by chosen commits, on a swept BTB and ITTAGE. Every block below starts at a line
+    // boundary and is reached by a restart, so its history is zero. uBTB and TAGE are off, so the
+    // target offered after s3 and s4 shows the BTB and ITTAGE alone.
+    exec_on = 1'b0;
+    commit_on = 1'b0;
+    settle();
+    send_packet(config_packet(7'd8, 7'd16, 7'd32, 7'd64, 7'd8, 7'd16, 7'd32, 10'h3c2, 9'h1c2));
+    wait_handled();
+    cycles(260);
+
+    // BTB replacement. Nine blocks with a jump at position 15 share one row in each bank. The first
+    // four take the invalid ways and the next five the way at the allocation pointer, so the last four
+    // must stay, one block in each way.
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int i = 0; i < 9; i++) begin
+        addr_t a = table_base + 47'(bank * 'h30 + i * 'h2000);
+        visit_block(a, jump_at(15, a + 47'h40), t);
+        expect_target($sformatf("BTB bank %0d, block %0d on arrival", bank, i), t, 0);
+      end
+      for (int i = 0; i < 9; i++) begin
+        addr_t a = table_base + 47'(bank * 'h30 + i * 'h2000);
+        probe_block(a, t);
+        expect_target($sformatf("BTB bank %0d, block %0d after nine allocations", bank, i), t, (i >= 5) ? 2 : 0,
+                      (i >= 5) ? a + 47'h40 : '0);
+      end
+    end
+    ready_force = -1;
   endtask
 
   task automatic test_random();
