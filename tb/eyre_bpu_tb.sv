@@ -1851,6 +1851,35 @@ module eyre_bpu_tb;
                       (i >= 5) ? a + 47'h40 : '0);
       end
     end
+
+    // BTB way order. Conditionals at positions 6, 5 and 4 of one block are taken first in that order,
+    // so ways 0 to 2 of the bank hold them backwards. With every bias at 2 the branch at 4 must end
+    // the block.
+    for (int bank = 0; bank < 2; bank++) begin
+      addr_t a = table_base + 47'(bank ? 'h70 : 'h40);
+      for (int r = 6; r >= 4; r--) begin
+        visit_block(a, taken_at(r, COND, a + 47'('h200 + r * 'h10), 16'(16'hfff0 & ((32'd2 << r) - 1)),
+                                16'(32'd1 << r)), t);
+        expect_target($sformatf("BTB way order, bank %0d, before the commit taken at %0d", bank, r), t,
+                      (r < 6) ? 2 : 0, (r < 6) ? a + 47'('h210 + r * 'h10) : '0, r + 1);
+      end
+      probe_block(a, t);
+      expect_target($sformatf("BTB way order, bank %0d", bank), t, 2, a + 47'h240, 4);
+    end
+
+    // The same across a line boundary. Two blocks take ways 0 and 1 of a row, a block entered at line
+    // position 14 puts its jump at position 15 into way 2, and a jump at the start of the next line
+    // takes way 0 of the other bank. The first block then holds both, at r = 1 and r = 2, and must end
+    // at 1.
+    for (int bank = 0; bank < 2; bank++) begin
+      addr_t line = table_base + 47'('h400 + bank * 'h50);
+      for (int i = 1; i <= 2; i++) visit_block(line + 47'(i * 'h2000), jump_at(15, line + 47'(i * 'h2000 + 'h40)), t);
+      visit_block(line + 47'd14, jump_at(1, line + 47'h100), t);
+      expect_target($sformatf("BTB way order across lines, bank %0d first, before the commit", bank), t, 0);
+      visit_block(line + 47'h10, jump_at(0, line + 47'h200), t);
+      probe_block(line + 47'd14, t);
+      expect_target($sformatf("BTB way order across lines, bank %0d first", bank), t, 2, line + 47'h100, 1);
+    end
     ready_force = -1;
   endtask
 
