@@ -1764,6 +1764,7 @@ module eyre_bpu_tb;
   task automatic test_learn();
     program_model p = learning_program(47'h0000_0341_0000);
     addr_t        table_base = 47'h0000_0370_0000;
+    addr_t        indirect_block = table_base + 47'h100;
     logic [127:0] t;
     cycle_limit = 62000;
     exec_min = 3;
@@ -1880,6 +1881,19 @@ module eyre_bpu_tb;
       probe_block(line + 47'd14, t);
       expect_target($sformatf("BTB way order across lines, bank %0d first", bank), t, 2, line + 47'h100, 1);
     end
+
+    // ITTAGE T3 counter at its top. With the BTB off each commit of the indirect jump is a misprediction
+    // and trains ITTAGE: T1, T2 and T3 are allocated in turn, T3's counter reaches 3 at the sixth commit,
+    // and the seventh finds it there. A commit with another target must then only decrement it, so T3
+    // still gives the first target once the BTB knows the jump.
+    send_packet(config_packet(7'd8, 7'd16, 7'd32, 7'd64, 7'd8, 7'd16, 7'd32, 10'h3c0, 9'h000));
+    wait_handled();
+    for (int i = 0; i < 7; i++) visit_block(indirect_block, taken_at(9, IJUMP, indirect_block + 47'h300), t);
+    send_packet(config_packet(7'd8, 7'd16, 7'd32, 7'd64, 7'd8, 7'd16, 7'd32, 10'h3c2, 9'h000));
+    wait_handled();
+    visit_block(indirect_block, taken_at(9, IJUMP, indirect_block + 47'h500), t);
+    probe_block(indirect_block, t);
+    expect_target("ITTAGE T3 after one commit with another target", t, 3, indirect_block + 47'h300, 9);
     ready_force = -1;
   endtask
 
