@@ -1688,6 +1688,7 @@ module eyre_bpu_tb;
   task automatic test_ubtb_size();
     addr_t        x = 47'h0000_05aa_0000;
     addr_t        y = x + 47'h1000;
+    logic [127:0] t;
     program_model p = new();
     index_t       last = 7'(UBTB_ENTRIES - 1);
     cycle_limit = cyc + 20000;
@@ -1719,6 +1720,28 @@ module eyre_bpu_tb;
     ubtb_probe(y, 1'b1, "one allocation after full");
     ready_force = -1;
 
+    // uBTB counter across a type change, in every entry. Each of 24 conditionals at position 7 falls
+    // to counter 0, and a jump at position 7 of a block 128 KB away, with the same tag, refreshes its
+    // entry with counter 3. The conditional's own refresh and one not-taken commit after it must then
+    // leave the entry taken.
+    for (int step = 0; step < 7; step++) begin
+      for (int k = 0; k < UBTB_ENTRIES; k++) begin
+        addr_t    cond_block = x + 47'h3000 + 47'(16 * k);
+        addr_t    jump_block = cond_block + 47'h1_0000;
+        addr_t    at = (step == 3) ? jump_block : cond_block;
+        addr_t    next = '0;                         // taken prediction on arrival, 0 for none
+        outcome_t out = not_taken(cond_block, 16'h0080);
+        if (step == 0 || step == 4) out = taken_at(7, COND, cond_block + 47'h40, 16'h0080, 16'h0080);
+        if (step == 3) out = jump_at(7, jump_block + 47'h40);
+        if (step == 1 || step >= 5) next = cond_block + 47'h40;
+        if (step == 4) next = jump_block + 47'h40;
+        if (step < 6) visit_block(at, out, t);
+        else probe_block(at, t);
+        expect_target($sformatf("uBTB type change, step %0d at %h", step, at), t, step > 0, next, 7);
+      end
+    end
+    ready_force = -1;
+
     // uBTB counters written while s1 looks up the same entry. Each round flushes the uBTB and
     // allocates five entries, so over 48 rounds the loop block takes every entry twice.
     exec_on = 1'b1;
@@ -1740,6 +1763,9 @@ module eyre_bpu_tb;
 
   task automatic test_learn();
     program_model p = learning_program(47'h0000_0341_0000);
+    addr_t        table_base = 47'h0000_0370_0000;
+    addr_t        indirect_block = table_base + 47'h100;
+    logic [127:0] t;
     cycle_limit = 62000;
     exec_min = 3;
     exec_max = 5;
@@ -1799,6 +1825,76 @@ module eyre_bpu_tb;
     cycles(2000);
     send_packet(config_packet(7'd8, 7'd16, 7'd32, 7'd64, 7'd8, 7'd40, 7'd32, 10'h2ff, 9'h000));
     cycles(1000);
+
+    // Tables trained by chosen commits, on a swept BTB and ITTAGE. Every block below starts at a line
+    // boundary and is reached by a restart, so its history is zero. uBTB and TAGE are off, so the
+    // target offered after s3 and s4 shows the BTB and ITTAGE alone.
+    exec_on = 1'b0;
+    commit_on = 1'b0;
+    settle();
+    send_packet(config_packet(7'd8, 7'd16, 7'd32, 7'd64, 7'd8, 7'd16, 7'd32, 10'h3c2, 9'h1c2));
+    wait_handled();
+    cycles(260);
+
+    // BTB replacement. Nine blocks with a jump at position 15 share one row in each bank. The first
+    // four take the invalid ways and the next five the way at the allocation pointer, so the last four
+    // must stay, one block in each way.
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int i = 0; i < 9; i++) begin
+        addr_t a = table_base + 47'(bank * 'h30 + i * 'h2000);
+        visit_block(a, jump_at(15, a + 47'h40), t);
+        expect_target($sformatf("BTB bank %0d, block %0d on arrival", bank, i), t, 0);
+      end
+      for (int i = 0; i < 9; i++) begin
+        addr_t a = table_base + 47'(bank * 'h30 + i * 'h2000);
+        probe_block(a, t);
+        expect_target($sformatf("BTB bank %0d, block %0d after nine allocations", bank, i), t, (i >= 5) ? 2 : 0,
+                      (i >= 5) ? a + 47'h40 : '0);
+      end
+    end
+
+    // BTB way order. Conditionals at positions 6, 5 and 4 of one block are taken first in that order,
+    // so ways 0 to 2 of the bank hold them backwards. With every bias at 2 the branch at 4 must end
+    // the block.
+    for (int bank = 0; bank < 2; bank++) begin
+      addr_t a = table_base + 47'(bank ? 'h70 : 'h40);
+      for (int r = 6; r >= 4; r--) begin
+        visit_block(a, taken_at(r, COND, a + 47'('h200 + r * 'h10), 16'(16'hfff0 & ((32'd2 << r) - 1)),
+                                16'(32'd1 << r)), t);
+        expect_target($sformatf("BTB way order, bank %0d, before the commit taken at %0d", bank, r), t,
+                      (r < 6) ? 2 : 0, (r < 6) ? a + 47'('h210 + r * 'h10) : '0, r + 1);
+      end
+      probe_block(a, t);
+      expect_target($sformatf("BTB way order, bank %0d", bank), t, 2, a + 47'h240, 4);
+    end
+
+    // The same across a line boundary. Two blocks take ways 0 and 1 of a row, a block entered at line
+    // position 14 puts its jump at position 15 into way 2, and a jump at the start of the next line
+    // takes way 0 of the other bank. The first block then holds both, at r = 1 and r = 2, and must end
+    // at 1.
+    for (int bank = 0; bank < 2; bank++) begin
+      addr_t line = table_base + 47'('h400 + bank * 'h50);
+      for (int i = 1; i <= 2; i++) visit_block(line + 47'(i * 'h2000), jump_at(15, line + 47'(i * 'h2000 + 'h40)), t);
+      visit_block(line + 47'd14, jump_at(1, line + 47'h100), t);
+      expect_target($sformatf("BTB way order across lines, bank %0d first, before the commit", bank), t, 0);
+      visit_block(line + 47'h10, jump_at(0, line + 47'h200), t);
+      probe_block(line + 47'd14, t);
+      expect_target($sformatf("BTB way order across lines, bank %0d first", bank), t, 2, line + 47'h100, 1);
+    end
+
+    // ITTAGE T3 counter at its top. With the BTB off each commit of the indirect jump is a misprediction
+    // and trains ITTAGE: T1, T2 and T3 are allocated in turn, T3's counter reaches 3 at the sixth commit,
+    // and the seventh finds it there. A commit with another target must then only decrement it, so T3
+    // still gives the first target once the BTB knows the jump.
+    send_packet(config_packet(7'd8, 7'd16, 7'd32, 7'd64, 7'd8, 7'd16, 7'd32, 10'h3c0, 9'h000));
+    wait_handled();
+    for (int i = 0; i < 7; i++) visit_block(indirect_block, taken_at(9, IJUMP, indirect_block + 47'h300), t);
+    send_packet(config_packet(7'd8, 7'd16, 7'd32, 7'd64, 7'd8, 7'd16, 7'd32, 10'h3c2, 9'h000));
+    wait_handled();
+    visit_block(indirect_block, taken_at(9, IJUMP, indirect_block + 47'h500), t);
+    probe_block(indirect_block, t);
+    expect_target("ITTAGE T3 after one commit with another target", t, 3, indirect_block + 47'h300, 9);
+    ready_force = -1;
   endtask
 
   task automatic test_random();
@@ -1888,6 +1984,52 @@ module eyre_bpu_tb;
     out.mispredicted = 1'b1;
     return out;
   endfunction
+
+  function automatic outcome_t taken_at(int o, int y, addr_t dest, logic [15:0] m = '0, logic [15:0] k = '0);
+    outcome_t out = jump_at(o, dest);
+    out.y = 3'(y);
+    out.m = m;
+    out.k = k;
+    return out;
+  endfunction
+
+  function automatic outcome_t not_taken(addr_t a, logic [15:0] m);
+    outcome_t out = fall_through(a);
+    out.m = m;
+    return out;
+  endfunction
+
+  // Restarts at a with ifu_ready low and returns the target offered once s3 and s4 have acted on it.
+  task automatic probe_block(addr_t a, output logic [127:0] t);
+    ready_force = 0;
+    ask_restart(RESTART, a, -1, -1, 1'b1);
+    wait (!req_valid);
+    cycles(12);
+    t = dut_ifu_target;
+    if (!dut_ifu_valid || t[46:0] != a || t[100:94] != bpu_commit)
+      miss($sformatf("probe of %h: no target of entry %0d after the restart", a, bpu_commit));
+  endtask
+
+  // A probed target with the given source, ending in a taken branch at end_pos with the given next
+  // address, or not taken at 15 when next is 0
+  function automatic void expect_target(string what, logic [127:0] t, int source, addr_t next = '0, int end_pos = 15);
+    bit    taken = next != '0;
+    addr_t expected = taken ? next : t[46:0] + 47'd16;
+    if (t[126:125] != 2'(source) || t[105] != taken || t[104:101] != 4'(taken ? end_pos : 15) || t[93:47] != expected)
+      miss($sformatf("%s: source %0d taken %b end %0d next %h, not source %0d taken %b end %0d next %h", what,
+                     t[126:125], t[105], t[104:101], t[93:47], source, taken, taken ? end_pos : 15, expected));
+  endfunction
+
+  // Probes block a, then accepts it and commits it with the outcome out.
+  task automatic visit_block(addr_t a, outcome_t out, output logic [127:0] t);
+    probe_block(a, t);
+    ready_force = 1;
+    @(posedge clk);
+    while (held.size() == 0) @(posedge clk);
+    ready_force = 0;
+    commit_through(held[0].idx, out);
+    wait_handled();
+  endtask
 
   // Asks for a restart without waiting, so that it can follow an anchor packet.
   function automatic void ask_restart(int kind, addr_t target, int index = -1, int offset = -1, bit drain = 1'b0);
@@ -2009,12 +2151,14 @@ module eyre_bpu_tb;
     if (dut_ifu_target[127]) miss($sformatf("%s: error flag set", what));
   endtask
 
-  // Restart index beyond fetch, behind commit, or naming the entry committed in the same cycle
+  // Restart index beyond fetch, behind commit, or naming the entry committed in the same cycle.
+  // Case 3 is case 0 with the commit pointer at 20, so that the flush point has bit 4 set.
   task automatic outside_trial(program_model p, addr_t handler, int which);
     addr_t  x = p.entry;
     int     outside = cover_restart_outside;
-    index_t e = 7'd21;
-    index_t expected = 7'd10;
+    index_t kept = (which == 3) ? 7'd20 : 7'd10;
+    index_t e = kept + 7'd11;
+    index_t expected = kept;
     string  what = $sformatf("restart outside the window, case %0d", which);
 
     reset_dut(2);
@@ -2022,14 +2166,14 @@ module eyre_bpu_tb;
     commit_on = 1'b0;
     ready_force = 1;
     start_program(p);
-    accept_through(7'd19);
-    commit_through(7'd9, fall_through(x + 47'd144));
+    accept_through(kept + 7'd9);
+    commit_through(kept - 7'd1, fall_through(x + 47'(16 * (int'(kept) - 1))));
     wait_handled();
     cycles(4);
     if (dut_ifu_target[127]) miss($sformatf("%s: error flag set before it", what));
 
     arm_capture();
-    if (which == 0) begin
+    if (which == 0 || which == 3) begin
       ask_restart(RESTART, handler, e);
     end else if (which == 1) begin
       e = 7'd9;
@@ -2074,7 +2218,7 @@ module eyre_bpu_tb;
     // Everything accepted is committed, so the index equals the fetch pointer
     restart_trial(p, handler, other, 0, 7'd19);
 
-    for (int which = 0; which < 3; which++) outside_trial(p, handler, which);
+    for (int which = 0; which < 4; which++) outside_trial(p, handler, which);
     if (cover_restart_kept < 5) miss("too few restarts kept entries for queued commits");
   endtask
 
