@@ -99,3 +99,21 @@ The layout picture ``layout.png`` is written by ``make picture`` from the newest
      - 0 at global route
      - 23,844 router markers, 1,968 DRC markers in 83 of 414 windows, 1,011 LVS shorts
      - 56,338, 56.7%
+   * - `FTQ array, trial 1 <09-ftq-array.rst>`_
+     - 678e35a (netlist of run B), 666395d
+     - global placement
+     - not timed
+     - not timed
+     - not repaired
+     - not routed
+     - not routed
+     - HPWL 898,171 um against 336,760 um in run B
+   * - `FTQ array, trial 2 <09-ftq-array.rst>`_
+     - e6f9665, 666395d
+     - placement with repair, global route without the tree
+     - +0.14
+     - 0
+     - 103 hold buffers, met at placement
+     - 0 (trial route, 668,046 um)
+     - not routed
+     - area 20,678 um2, 54%
