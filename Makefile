@@ -110,7 +110,8 @@ FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 
 # ROUTE AND REPAIR ON THE EXTRACTED ROUTE
 # The router's database is kept as 5_2_route_drt.odb, and the repaired one takes the name that the
-# fill stage reads.
+# fill stage reads. Not yet part of make signoff: in run C the reroute of the 102 touched nets turned
+# into a reroute of every net, with 841,660 markers in its first pass, and was stopped.
 .PHONY: route route-repair
 route:
 	$(ORFS) $(abspath $(FLOW_RESULTS))/5_2_route.odb
@@ -142,7 +143,6 @@ views:
 # then the whole sign-off run and the own checks on the final database.
 signoff:
 	$(MAKE) place
-	$(MAKE) route
 	$(ORFS) finish
 	$(MAKE) views
 	$(SIGNOFF) run $(CONFIG)

@@ -78,3 +78,16 @@ The rest of the logic now packs into the band between the macro rows, which hold
 
 The select tree costs cells: the logic class grew from 35,974 to 44,163 cells after the tree, and run C places 58,166 cells against 50,563 in run B.
 The uBTB at 24 entries removed 572 flops.
+
+Detailed route
+--------------
+
+The router ran to its own end at 12 threads and converged in eight passes, 1 h 47 min in all with a peak of 29.3 GB (run B: 41 min and 38,466 violations for its first pass alone, whose second pass would have taken about 1.5 h):
+
+.. code-block:: text
+
+   pass         0       1      2     3   4   5   6   7
+   violations   22,561  3,735  3,127  68  6   5   5   0
+
+The first pass took 22 min and left mostly M2 end-of-line keep-outs (6,996) and recheck markers (3,293), against 8,508 and 5,848 in run B.
+Wire came to 534,182 um (run B's first pass: 660,936 um).
