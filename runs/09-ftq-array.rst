@@ -91,3 +91,96 @@ The router ran to its own end at 12 threads and converged in eight passes, 1 h 4
 
 The first pass took 22 min and left mostly M2 end-of-line keep-outs (6,996) and recheck markers (3,293), against 8,508 and 5,848 in run B.
 Wire came to 534,182 um (run B's first pass: 660,936 um).
+
+Route repair, stopped
+---------------------
+
+``make route`` keeps the router's database and runs ``flow/route_repair.tcl`` on it.
+On the extracted route it read setup -48.36 ps, TNS -372.9 ps and hold -9.79 ps, and repair_design, repair_timing and hold repair brought them to +0.18 ps and +3.03 ps with 41 cells new, resized or moved:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 26 endpoints with setup violations.
+       final |  ... |    0.177 |        0.0 |        0.0 |      0 | u_ftq.u_output.data_out\[102\]$_SDFFE_PN0N_/D
+       final |       0 |      21 |            0 |    +0.0% |   3.028 |   0.000 | u_ftq.u_meta3.u_macro/wdata_in[39]
+   [INFO FLW-0931] Route repair: 41 cells new, resized or moved, wires of 78 of 102 nets removed.
+
+The router, called in that new session after the incremental global route, then ran track assignment on every net and reported 841,660 violations at 30% of its first pass, a reroute of the whole block over the old wires.
+We stopped it and took the router's own converged database to fill and GDS, so ``make signoff`` does not run the repair yet.
+The repair has to run in the router's own session next, where the router keeps its state.
+
+Whole sign-off run
+------------------
+
+Fill, the final report and GDS took 6.5 minutes, ``make views`` 3 minutes, and ``signoff run signoff/eyre_bpu.toml --record -j 8`` 19 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL eyre_bpu (not signed off): 22 passed; failed: gatesim, routing, drc, lvs, slack, clocks, electrical
+
+Routing, DRC and LVS failed only on the rows of run B's misses that were still in ``signoff/pending`` (a row whose item passes fails until it is removed); their own items passed.
+
+========================= ====================================================================================
+check                     run C
+========================= ====================================================================================
+routing                   0 violations, 0 shorts, 0 opens of 63,366 signal nets (run B: 23,844 markers, 3,975 shorts)
+drc                       the deck's 258 rules, no class beyond a stock block's (run B: 1,968 markers in 83 windows)
+lvs                       0 shorts, 0 opens (run B: 1,011 shorts)
+slack                     setup -48.4 ps at SS on 28 endpoints; hold -7.1, -5.7 and -9.8 ps at SS, TT and FF on scan inputs
+clocks                    port skew 86.7 ps at SS on 3 of 323 port registers (run B: 111.9 ps on 23 of 1,616); clock slew 148.7 ps at TT on 58 pins
+electrical                capacitance and port buffers pass; slew over 320 ps at 86, 63 and 137 pins at SS, TT and FF
+gatesim                   all 24 runs fail in cycle 1 after power-on on ifu_target
+ir                        2.52% on VDD, 2.33% on VSS, at the FTQ meta macros
+power                     149.9 mW at TT on the workload
+goals                     die 38,379 um2, fetch rate 1.00
+========================= ====================================================================================
+
+Worst paths:
+
+=========== ======== ======================================================================== ======== ====================================================================================
+mode, corner setup    setup path                                                               hold     hold path
+=========== ======== ======================================================================== ======== ====================================================================================
+func, SS    -48.4    ``u_ftq.fetch_pointer[0]`` to ``u_ftq.u_output.data_out[31]``             -7.1     ``u_train.u_queue.head[1]`` to ``u_train.u_queue.head[0]`` (SI)
+func, TT    +173.7   ``u_ftq.u_meta1.u_macro/rdata_out[4]`` to a uBTB entry's clock gate       -5.7     ``u_ftq.u_pending.data_out[122]`` to ``u_ftq.g_entry[25].u_entry.data_out[0]`` (SI)
+func, FF    +276.8   the same path as at TT                                                   -9.8     the same path as at TT
+=========== ======== ======================================================================== ======== ====================================================================================
+
+Causes, each traced in the final database:
+
+* Setup at SS runs from the fetch pointer through the select tree's index buffers into the output register. Those buffers drive up to 116 loads (``net15037``, one BUFx10, 17 x 18 um) and reach 359 ps of slew once routed, which is also the worst signal slew. Placement repaired slew on estimated wires without margin, and nothing repairs it after the route.
+* Hold misses lie on scan inputs. The last hold repair ran on global-route parasitics.
+* The late port register ``resolve[45]`` and the clock slew sit on ``clknet_leaf_35_clk_regs``, a BUFx8 leaf of 8 registers to which the post-tree hook also attached the clock pin of ``u_ftq.u_meta1``. Every leaf that took a macro clock pin is slowed the same way; the macro pins need a buffer of their own.
+* gatesim starts the netlists from random states and all ones. The bench compares ``ifu_target`` with the model in cycle 1, where the interface leaves the data outputs to the logic, so the compare fails before the reset has acted.
+
+Not run in this pass: the route repair to completion, the kit-update ECO on this database.
+
+``make maps`` on the final database (``routing_map.png``, the busiest layer's share of its tracks in 5 um tiles, red at 70.5%): the west strip peaks at 57.5% (95th percentile 52.1%, mean 34.0%), the rest of the block at 70.5% (55.0%, 24.6%), in the band between the macro rows. Run B's FTQ array had reached 74%, twice the rest.
+The static drop (``ir_vdd.png``, red at 682.4 mV of 700 mV; ``ir_vss.png``, red at 16.3 mV) is worst at the FTQ meta macros in the middle, as in run B.
+
+Own checks on the final database:
+
+.. code-block:: text
+
+   SCAN PASS 519 bits through 8 chains
+   FOURSTATE PASS
+   starting utilization         53.2%          53% +-2                pass
+   aspect (width/height)        1.293          1.30 +-0.05            pass
+   utilization                  56.9%          recorded               pass
+   SLVT share                   7.6%           35% at most            pass
+   placed cells                 62898          50,000 +-10%           FAIL
+   banned by kit update         21524          reported               pass
+   redirect latency (cycles)    5.0            5 at most              pass
+
+Cells by class in the final database (``scripts/cell_classes.tcl``), against run B's final database:
+
+.. code-block:: text
+
+   class          run B    run C
+   flop          13,773   13,201
+   clock gate       164      148
+   clock tree     3,541    3,355
+   hold delay     2,190    1,462
+   logic         35,976   44,161
+   port buffer      303      303
+   repair           391      268
+   placed        56,338   62,898

@@ -117,3 +117,12 @@ The layout picture ``layout.png`` is written by ``make picture`` from the newest
      - 0 (trial route, 668,046 um)
      - not routed
      - area 20,678 um2, 54%
+   * - `run C, the frozen RTL with the FTQ array as rows <09-ftq-array.rst>`_
+     - 4817f82, 4817f82
+     - GDS after a converged detailed route; whole sign-off run
+     - -48.4 at SS (sign-off)
+     - 373 ps over 28 endpoints (sign-off)
+     - -9.8 ps at FF (sign-off)
+     - 0 at global route
+     - 0 router violations, DRC and LVS clean
+     - 62,898, 56.9%

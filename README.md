@@ -2,63 +2,65 @@
 
 Eyre-BPU is the decoupled branch prediction unit and 64-entry fetch-target queue of one server core.
 It predicts one fetch block of up to 32 bytes per cycle with a 24-entry first-level BTB, overrides it at the third cycle from a banked main BTB and a four-table TAGE, and at the fourth from a three-table ITTAGE and a 16-entry return stack.
-It is hardened flat on ASAP7 at 900 MHz with 17 SRAM macros and about 50,000 placed cells.
-The specification is in [doc/specification.rst](doc/specification.rst), the ports and their behaviour in [doc/interface.rst](doc/interface.rst).
+It is hardened flat on ASAP7 at 900 MHz with 17 SRAM macros.
+The specification is in [doc/specification.rst](doc/specification.rst), the ports and their behaviour in [doc/interface.rst](doc/interface.rst), and what chip integration receives in [doc/integration.rst](doc/integration.rst).
 
-![Routed database of commit 67ce04c after the router's first pass: macros grey, flops blue, clock tree red, clock gates orange, hold delay cells green, other logic light grey](runs/layout.png)
+![Final database of run C (commit 4817f82): macros grey, flops blue, clock tree red, clock gates orange, hold delay cells green, other logic light grey; the FTQ entries stand as rows in the west strip](runs/layout.png)
 
 The design is **not signed off**.
-It has been placed, clock-tree synthesized, routed through the detailed router's first pass and streamed to GDS at full size, and a whole `signoff run` has been made on that database ([runs/08-routed-pass.rst](runs/08-routed-pass.rst)).
-Every check that failed is listed with its figure and cause in [signoff/pending](signoff/pending).
-The router's first pass leaves 38,466 violations, so routing, DRC and LVS fail, and timing rests on the parasitics of a route with shorts.
+Run C of commit 4817f82 was placed, clock-tree synthesized and routed to zero router violations, and its whole `signoff run` passes routing, DRC, LVS, IR drop, power, placement, equivalence, crossings and the function checks on RTL ([runs/09-ftq-array.rst](runs/09-ftq-array.rst)).
+It ends in SIGNOFF FAIL on four classes, each listed with its figure and cause in [signoff/pending](signoff/pending): setup (-48.4 ps at SS) and hold (-9.8 ps at FF) with no repair after the route, clock slew and port-register skew on tree leaves that also carry a macro clock pin, signal slew on the FTQ read-index nets, and the gate-level simulation, whose bench compares an output one cycle before the reset defines it.
 
 ## Targets and results
 
-Layout and sign-off figures come from run B of commit 67ce04c ([runs/08-routed-pass.rst](runs/08-routed-pass.rst)), timed by `signoff` at SS, TT and FF with 5% OCV, 35 ps of setup and 8 ps of hold uncertainty.
-Figures that rest on the macros' typical-only views are estimates.
-Bench, coverage and mutant figures come from a run of the CI script on a clean clone of commit 28ea6cd, which passed 6 of 6 steps in 17 minutes at 6 threads, and agree with the sign-off run.
+Layout and sign-off figures come from run C of commit 4817f82 (RTL frozen at that commit, [runs/09-ftq-array.rst](runs/09-ftq-array.rst)), timed by `signoff` at SS, TT and FF with 5% OCV, 35 ps of setup and 8 ps of hold uncertainty; run B of commit 67ce04c is the earlier pass ([runs/08-routed-pass.rst](runs/08-routed-pass.rst)).
+Timing, power and IR figures rest on the macros' typical-only views (derated by 10%) and are estimates in that respect.
+Bench, coverage and mutant figures come from the same sign-off run and from CI.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| setup at SS, 1111 ps | no negative slack at sign-off | -131.6 ps, 65 of 29,020 endpoints (training queue count); +3.3 ps placed, +0.1 ps after the tree, -68.9 ps at global route | sign-off, runs/08 |
-| hold at SS and FF | no negative slack | +0.8 ps at SS; -5.6 ps at FF on 2 endpoints (ITTAGE write data) | sign-off |
-| port-register skew | 5% of the period | 111.9 ps at SS on 23 of 1,616 port registers | sign-off |
+| setup at SS, 1111 ps | no negative slack at sign-off | -48.4 ps, 28 of 27,860 endpoints (FTQ read into the output register); +1.6 ps placed, +2.7 ps after the tree, -26.3 ps at global route | sign-off, run C |
+| hold at SS, TT and FF | no negative slack | -7.1, -5.7 and -9.8 ps on 2 to 8 scan inputs | sign-off, run C |
+| port-register skew | 5% of the period (55.6 ps) | 86.7 ps at SS on 3 of 323 port registers (run B: 111.9 ps on 23 of 1,616) | sign-off, run C |
+| clock slew at TT | 60 ps | 148.7 ps at 58 of 13,201 clock pins | sign-off, run C |
+| signal slew, capacitance | Liberty limits | slew: 86 pins over 320 ps at SS; capacitance met | sign-off, run C |
 | fetch rate, targets / (cycles - 2 x updates) | 0.99 or more | 1.00 (550 targets, 556 cycles, 3 updates) | bench, test=workload |
 | redirect latency, launch to capture | 5 cycles or fewer | 5 | bench, every accepted redirect |
 | override penalty, s3 and s4 | 2 and 3 cycles | 2 and 3 | bench, test=overrides |
-| starting utilization | 53% | 52.3% | `make check-targets` |
+| die area | 37,600 to 38,400 um2 | 38,379 um2 (222.102 x 172.8 um) | sign-off goals |
+| starting utilization | 53% | 53.2% by `make check-targets`; the floorplan's own count gives 54.1% | `make check-targets`, run C |
 | aspect ratio, east-west over north-south | 1.3 | 1.293 | `make check-targets` |
-| placed cells | about 50,000 | 50,563 placed; 56,020 after the tree; 56,338 final (misses 50,000 +-10%) | runs/08 |
-| hold delay cells after the tree | 4,000 to 7,000 by estimate | 2,001; 2,190 final | runs/08 |
+| placed cells | about 50,000 | 58,166 placed, 62,898 final (misses 50,000 +-10%; the FTQ select tree adds about 8,200) | run C |
 | uBTB entries | 24 to 40 | 24 | RTL parameter |
-| utilization | | 55% placed, 56.7% final | sign-off |
-| SLVT share | 35% at most | 9.7% | `make check-targets` |
+| SLVT share | 35% at most | 6.1% placed | `make check-targets`, run C |
 | signal layers | M1 to M7 | M2 to M7 | sign-off routing |
-| scan chains | 8 | 8 of 1,721 or 1,722 flops, shift test passes on the routed netlist | `make check-scan` |
-| static IR drop per rail | 3% | 2.53% on VDD (17.7 mV) | sign-off |
-| power at TT on the workload | | 144.7 mW, 132.1 mW of it the macros' stated power | sign-off |
-| DRC, LVS, routing | clean | 1,968 DRC markers in 83 of 414 windows, 1,011 LVS shorts, 23,844 router markers: the route stops after its first pass | sign-off |
+| routing, DRC, LVS | clean; no DRC class beyond a stock block's | 0 router violations, 0 shorts, 0 opens; the DRC deck (258 rules) finds no class beyond a stock block's; LVS clean | sign-off, run C |
+| scan chains | 8 | 8 chains of 1,650 flops each (13,201 in all) | `make check-scan` |
+| static IR drop per rail | 3% | 2.52% on VDD (17.6 mV), 2.33% on VSS, at the FTQ meta macros | sign-off, run C |
+| power at TT on the workload | | 149.9 mW, most of it the macros' stated power | sign-off, run C |
 | antennas | clean | the kit has no antenna rules | sign-off |
-| instances the kit update will ban | reported | 17,481 | `make check-targets` |
-| RTL coverage, lines and branches | 90% | 100% and 100% | CI and sign-off |
-| mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 | CI and sign-off |
+| instances the kit update will ban | reported | 21,549 placed in run C | `make check-targets` |
+| RTL coverage, lines and branches | 90% | 100% and 100% | sign-off |
+| mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 (also with draws 2 and 3) | sign-off |
 
 ## Status
 
 Closed:
-- Specification, interface, review table, reference model and the self-checking testbench (12 runs, one of them three directed tests of review findings R15 to R17, each compared with the model in every cycle).
-- The whole RTL at full size, including all 17 macros, clock gates and scan ports. A restart now keeps the entries that queued commits name (R15).
-- Constraints by mode, and the flow through detailed placement with timing repair at SS and FF on a scripted floorplan, macro placement, pins and power grid, with eight scan chains stitched by clock branch and location.
-- Clock tree with the macro clock pins on the register tree, the gated branches reported by the post-tree hook, and setup and hold repaired with capped effort ([runs/05-clock-tree.rst](runs/05-clock-tree.rst), [runs/06-first-full-pass.rst](runs/06-first-full-pass.rst)).
-- Global routing on M2 to M7 without overflow, with M2 and M3 reserved for the detailed router, which halved its first pass ([runs/08-routed-pass.rst](runs/08-routed-pass.rst)).
-- GDS, the final report with extraction, `make views` on the routed database, and a whole sign-off run with its misses in `signoff/pending`.
-- Own checks: four-state simulation, scan shift simulation (on the routed netlist too), floorplan and scan targets, placement checks and the targets that `signoff` does not measure. `make picture` and `make maps` for the layout picture and the routing and IR maps.
+- Specification, interface, review table (R1 to R18), reference model and the self-checking testbench (12 runs; resets of 1 to 8 cycles in mid-traffic with accesses in cycles 0 to 2 after each).
+- RTL frozen at commit 4817f82, with the four changes that run B's reports called for and one that the layout needed: uBTB at 24 entries, the training compare moved to stage A, `rst_n` registered once with the valid outputs gated by that register (port registers fell from 1,616 to 323), the outline as fixed figures, and the FTQ read through a select tree by index bit.
+- The FTQ entries stand as rows of bit columns in the west strip (`flow/ftq_place.tcl`). Global routing usage in the FTQ fell from a peak of 1.05 to 0.83 of a layer's tracks, wire from 788,213 to 654,493 um, scan links from 115,609 to 44,631 um, and hold delay cells after the tree from 2,001 to 1,431.
+- Detailed routing converges: eight passes, 1 h 47 min at 12 threads, 0 violations. Routing, DRC and LVS pass at sign-off.
+- Scan outputs get a port buffer after stitching. Views (GDS, LEF, netlist, SPEF, SDC per mode, Liberty per corner) are written from the routed database.
+- Own checks: four-state simulation, scan shift simulation, floorplan and scan targets, placement checks, the targets that `signoff` does not measure, the router's marker map by region (`scripts/drc_map.py`) and the routing map from the global router's guides.
 
 Open:
-- Detailed routing stops after the router's first pass, with 38,466 violations, because its second pass takes about an hour and a half on the crowded FTQ array. The routing map shows the FTQ array at up to 74% of a layer's tracks, twice the rest of the block. Placing the FTQ as rows by entry is the next step, for the routing, the gated clock branches and the scan wire ([runs/07-scan-groups-trial.rst](runs/07-scan-groups-trial.rst)).
-- Timing misses by 131.6 ps at SS on the training paths, which already missed at global route, and hold by 5.6 ps at FF on two macro write-data pins. No repair runs after the route yet. Port-register skew, clock slew at TT, signal slew and capacitance, and two scan outputs without a port buffer fail too; their causes are listed in `signoff/pending` where known.
-- 56,338 placed cells against the 50,000 +-10% target of `make check-targets`.
-- The kit-update ECO.
+- No repair runs after the route. The route repair stage (`make route-repair`: extraction, repair of slew, setup and hold, reroute of the touched nets) repaired run C's setup to +0.18 ps and hold to +3.0 ps on extracted parasitics, but its reroute of 102 nets turned into a reroute of every net and was stopped ([runs/09-ftq-array.rst](runs/09-ftq-array.rst)); the repair must run in the router's own session next.
+- Clock slew and port-register skew on the tree leaves to which the post-tree hook adds a macro clock pin; the macro pins need their own buffer.
+- Slew on the select tree's index nets, which placement repaired on estimated wires without margin.
+- The gate-level simulation compares `ifu_target` one cycle before the registered reset defines it.
+- 62,898 placed cells against the 50,000 +-10% target of `make check-targets`.
+- The kit-update ECO has its scripts but has not run on run C's database.
+- Flow stages rerun by file date, as OpenROAD-flow-scripts decides, not by the content of their inputs.
 
 ## Tools
 
@@ -84,6 +86,7 @@ It prints `N passed, N failed`.
 | `make trial-cts` | clock tree on the repaired placement without repair, with the gated-branch report |
 | `make check-floorplan`, `make check-fourstate`, `make check-targets` | own checks |
 | `make flow-STAGE` | any stage of OpenROAD-flow-scripts, for example `make flow-cts` |
+| `make route`, `make route-repair` | the detailed route, then the repair stage on its extracted route (not yet part of `make signoff`) |
 | `make views` | hand-off views of the final database into `build/views` |
 | `make picture` | the layout picture `runs/layout.png` from the newest database |
 | `make maps` | the routing map of the final database and the IR maps of the last sign-off run into `runs/` |
