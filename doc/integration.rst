@@ -188,7 +188,9 @@ Inside, the straps feed M5 and M6 straps over the core and over the macros' M4 s
      - 119 to 139 mW
 
 The macro figures are the specification's and are what the block's IR analysis uses.
-The logic figure is an estimate until it is measured at the workload test's activity and recorded in runs/.
+On run C of commit 4817f82 the sign-off power analysis at TT on the workload test read 149.9 mW, of which 132.1 mW are the macros (their Liberty views and the figures above, so an estimate) and 17.8 mW the standard cells (4.0 mW clock, 4.1 mW sequential, 9.7 mW combinational).
+Activity comes from a simulation without cell delays, so glitch power is left out.
+The static drop of that run is 2.52% on VDD and 2.33% on VSS, worst at the FTQ meta macros, an estimate for the same reason.
 
 The block is signed off with a static drop of at most 3% of the supply per rail, measured from its M8 and M9 pins.
 Static drops add between levels, so the chip's drop down to these pins comes on top of the block's.

@@ -458,6 +458,9 @@ The final database of the first routed pass (run B of commit 67ce04c) held 56,33
 The hold line is the least certain and is measured after the first clock tree.
 The estimate is checked against synthesis and against the cell count by class after the first clock tree, both recorded in runs/.
 If the count stays off 50,000 with the uBTB at the end of its range, the estimate is corrected rather than the design.
+Run C of commit 4817f82, the frozen RTL, placed 58,166 cells and its final database holds 62,898: 13,201 flops, 148 clock gates, 3,355 clock-tree cells, 1,462 hold delay cells, 303 port buffers, 268 repair buffers and 44,161 other logic cells.
+The FTQ read through a select tree by index bit, which lets the entries stand as rows, accounts for about 8,200 of the logic cells beyond run B's, so the FTQ line above is low by that much and the hold line high by about 3,000.
+The estimate is corrected by class once the design closes.
 The sign-off cell limit is 67,000.
 
 Levels and sign-off
