@@ -184,3 +184,6 @@ Cells by class in the final database (``scripts/cell_classes.tcl``), against run
    port buffer      303      303
    repair           391      268
    placed        56,338   62,898
+
+A second attempt loaded the flow's layer settings and adjustments into the repair session before the incremental global route.
+The router's track assignment again handled every net (326,075 vertical wires, as in the full route), so that attempt was stopped at the start of its first pass too; the layer settings are not the cause.
