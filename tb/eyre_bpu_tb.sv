@@ -131,6 +131,7 @@ module eyre_bpu_tb;
 
   bpu_scoreboard scoreboard (
     .clk                    (clk),
+    .rst_n                  (rst_n),
     .enable                 (check_on),
     .cycle                  (cyc),
     .dut_ifu_valid          (dut_ifu_valid),
@@ -237,9 +238,9 @@ module eyre_bpu_tb;
   longint cycle_limit = 20000;
   string  misses[$];
 
+  // The scoreboard judges a cycle at its closing edge, so the third falling edge lets it judge the second.
   task automatic finish_run();
-    @(negedge clk);
-    @(negedge clk);
+    repeat (3) @(negedge clk);
     $display("STATS cycles=%0d targets=%0d redirects=%0d restarts=%0d commits=%0d packets=%0d s3_overrides=%0d s4_overrides=%0d updates=%0d ignored=%0d",
              cyc, accepted_total, redirects_sent, restarts_sent, commits_sent, packets_sent,
              count_s3_override, count_s4_override, count_update, count_ignored);
