@@ -33,12 +33,16 @@ TARGETS_START ?= $(FLOW_RESULTS)/2_floorplan.odb
 TARGETS_ODB ?= $(FLOW_RESULTS)/3_6_place_repair_timing.odb
 TARGETS_BENCH ?= build/signoff_bench/report.json
 
-check-targets:
-	START_ODB=$(TARGETS_START) ODB=$(TARGETS_ODB) BENCH_REPORT=$(TARGETS_BENCH) openroad -exit -no_init scripts/check_targets.tcl
+TARGETS_BANNED_MAX ?=
+
+check-targets: build/eco/kit/banned_cells.txt
+	START_ODB=$(TARGETS_START) ODB=$(TARGETS_ODB) BENCH_REPORT=$(TARGETS_BENCH) BANNED_CELLS=$< \
+		BANNED_MAX=$(TARGETS_BANNED_MAX) openroad -exit -no_init scripts/check_targets.tcl
 
 # A bench report with a six-cycle redirect must fail the targets
-check-targets-bad:
-	! START_ODB=$(TARGETS_START) ODB=$(TARGETS_ODB) BENCH_REPORT=tests/cases/bench_report_slow.json openroad -exit -no_init scripts/check_targets.tcl
+check-targets-bad: build/eco/kit/banned_cells.txt
+	! START_ODB=$(TARGETS_START) ODB=$(TARGETS_ODB) BENCH_REPORT=tests/cases/bench_report_slow.json BANNED_CELLS=$< \
+		openroad -exit -no_init scripts/check_targets.tcl
 
 SCAN_ODB ?= $(FLOW_RESULTS)/3_6_place_repair_timing.odb
 SCAN_REPORT ?= $(FLOW_BUILD)/reports/asap7/eyre_bpu/$(FLOW_VARIANT)/scan_chains.txt
@@ -135,3 +139,38 @@ signoff:
 	$(MAKE) check-fourstate
 	$(MAKE) check-scan SCAN_ODB=$(FINAL_ODB)
 	$(MAKE) check-targets TARGETS_ODB=$(FINAL_ODB) TARGETS_BENCH=build/signoff/eyre_bpu/report.json
+
+# KIT UPDATE
+# Banned cells from the flow's Liberty files, and the layer RC and extraction rules with 10% more
+# capacitance on M1 to M7, all written into the build folder from the installed kit.
+KIT_DIR = build/eco/kit
+KIT_PLATFORM = $(FLOW_HOME)/platforms/asap7
+
+.PHONY: kit-update check-kit-update check-kit-update-bad
+kit-update: $(KIT_DIR)/banned_cells.txt $(KIT_DIR)/setRC.tcl
+
+$(KIT_DIR)/banned_cells.txt: eco/kit_cells.py eco/liberty.py flow/config.mk
+	mkdir -p $(KIT_DIR)
+	$(ORFS) -s print-WC_NLDM_LIB_FILES print-TC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES > $(KIT_DIR)/libraries.txt
+	python3 eco/kit_cells.py $(KIT_DIR)/libraries.txt $(KIT_DIR) > $(KIT_DIR)/kit_cells.txt || (cat $(KIT_DIR)/kit_cells.txt; exit 1)
+	sed -n '1,/^by reason/p' $(KIT_DIR)/kit_cells.txt
+
+$(KIT_DIR)/setRC.tcl: eco/kit_rc.py $(KIT_PLATFORM)/setRC.tcl $(KIT_PLATFORM)/rcx_patterns.rules
+	mkdir -p $(KIT_DIR)
+	python3 eco/kit_rc.py $(KIT_PLATFORM)/setRC.tcl $(KIT_PLATFORM)/rcx_patterns.rules $(KIT_DIR)
+
+check-kit-update: kit-update
+	python3 eco/check_kit.py $(KIT_PLATFORM)/setRC.tcl $(KIT_DIR)/setRC.tcl \
+		$(KIT_PLATFORM)/rcx_patterns.rules $(KIT_DIR)/rcx_patterns.rules
+
+# The check must refuse rules with M8 raised too, and a layer RC with M3 raised by 11%.
+check-kit-update-bad:
+	for fault in m8 m3; do \
+		tests/cases/kit_rc_fault.sh $$fault $(KIT_PLATFORM) build/eco/kit_$$fault || exit 1; \
+		python3 eco/check_kit.py $(KIT_PLATFORM)/setRC.tcl build/eco/kit_$$fault/setRC.tcl \
+			$(KIT_PLATFORM)/rcx_patterns.rules build/eco/kit_$$fault/rcx_patterns.rules \
+			> build/eco/kit_$$fault/check.txt; \
+		status=$$?; cat build/eco/kit_$$fault/check.txt; \
+		[ $$status -ne 0 ] && grep -q "M$${fault#m} .* became" build/eco/kit_$$fault/check.txt || exit 1; \
+	done
+	@echo "check-kit-update refused both planted faults"

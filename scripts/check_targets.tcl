@@ -1,5 +1,5 @@
 # Targets that signoff does not measure, read from the floorplan and a later database.
-# openroad -exit -no_init scripts/check_targets.tcl with START_ODB, ODB and BENCH_REPORT set.
+# openroad -exit -no_init scripts/check_targets.tcl with START_ODB, ODB, BENCH_REPORT and BANNED_CELLS set.
 package require json
 
 set failures 0
@@ -78,23 +78,39 @@ set count [llength $cells]
 set utilization [expr {100.0 * ([area_of $block $cells] + [area_of $block [macros_of $block]]) / [core_area $block]}]
 result "utilization" [format "%.1f%%" $utilization] "recorded" 1
 
+# The list is the one that make kit-update derives from the Liberty files.
+set banned_cells {}
+set handle [open $::env(BANNED_CELLS)]
+foreach line [split [read $handle] "\n"] {
+  if {[llength $line] > 0} {
+    dict set banned_cells [lindex $line 0] [lindex $line 1]
+  }
+}
+close $handle
+if {[dict size $banned_cells] == 0} {
+  error "no banned cells in $::env(BANNED_CELLS)"
+}
+
 set slvt 0
 set banned 0
-foreach inst $cells {
-  set name [[$inst getMaster] getName]
-  if {[string match "*_ASAP7_75t_SL" $name]} {
-    incr slvt
+foreach inst [$block getInsts] {
+  if {[dict exists $banned_cells [[$inst getMaster] getName]]} {
+    incr banned
   }
-  if {[string match "*xp33_*" $name]} {
-    incr banned
-  } elseif {[regexp {^(AOI|OAI)([0-9]+)x} $name -> kind terms] && [string match "*3*" $terms]} {
-    incr banned
+}
+foreach inst $cells {
+  if {[string match "*_ASAP7_75t_SL" [[$inst getMaster] getName]]} {
+    incr slvt
   }
 }
 set share [expr {100.0 * $slvt / $count}]
 result "SLVT share" [format "%.1f%%" $share] "35% at most" [expr {$share <= 35.0}]
 result "placed cells" $count "50,000 +-10%" [expr {abs($count - 50000) <= 5000}]
-result "banned by kit update" $banned "reported" 1
+if {[info exists ::env(BANNED_MAX)] && $::env(BANNED_MAX) ne ""} {
+  result "banned by kit update" $banned "$::env(BANNED_MAX) at most" [expr {$banned <= $::env(BANNED_MAX)}]
+} else {
+  result "banned by kit update" $banned "reported" 1
+}
 result "macros" [llength [macros_of $block]] "17" [expr {[llength [macros_of $block]] == 17}]
 
 # REDIRECT LATENCY FROM THE BENCH
