@@ -9,7 +9,7 @@ include flow/flow.mk
 .PHONY: help bench mutants coverage early ci signoff check-fourstate check-targets check-targets-bad check-scan check-scan-bad trial-route views
 
 help:
-	@echo "targets: bench mutants coverage synth floorplan place place-ci trial-route early ci signoff"
+	@echo "targets: bench mutants coverage synth floorplan place place-ci trial-route early ci signoff kit-update eco eco-signoff"
 
 # FUNCTION
 bench:
@@ -130,7 +130,8 @@ views:
 
 # FULL SIGN-OFF
 # From a clean checkout: placement, then the clock tree, routing and GDS from the repaired placement,
-# then the whole sign-off run and the own checks on the final database.
+# then the whole sign-off run and the own checks on the final database. The kit-update ECO follows on
+# that database, with its own sign-off run and checks.
 signoff:
 	$(MAKE) place
 	$(ORFS) finish
@@ -139,6 +140,8 @@ signoff:
 	$(MAKE) check-fourstate
 	$(MAKE) check-scan SCAN_ODB=$(FINAL_ODB)
 	$(MAKE) check-targets TARGETS_ODB=$(FINAL_ODB) TARGETS_BENCH=build/signoff/eyre_bpu/report.json
+	$(MAKE) eco
+	$(MAKE) eco-signoff
 
 # KIT UPDATE
 # Banned cells from the flow's Liberty files, and the layer RC and extraction rules with 10% more
@@ -174,3 +177,68 @@ check-kit-update-bad:
 		[ $$status -ne 0 ] && grep -q "M$${fault#m} .* became" build/eco/kit_$$fault/check.txt || exit 1; \
 	done
 	@echo "check-kit-update refused both planted faults"
+
+# KIT-UPDATE ECO
+# On a copy of the frozen routed database, whichever one signs off: swaps and decompositions of the
+# banned cells, repair under the updated layer RC, reroute of the touched nets and extraction with
+# the updated rules. ORFS then writes the final views and the GDS of the variant eco.
+FROZEN_ODB ?= $(FLOW_RESULTS)/6_final.odb
+FROZEN_SDC ?= $(FLOW_RESULTS)/6_final.sdc
+ECO_THREADS ?= 4
+ECO_ROUNDS ?= 2
+ECO_DIR = build/eco
+ECO_RESULTS = $(ECO_DIR)/flow/results/asap7/eyre_bpu/eco
+ECO_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(abspath $(ECO_DIR)/flow) \
+	FLOW_VARIANT=eco \
+	NUM_CORES=$(ECO_THREADS) \
+	DONT_USE_CELLS='DFFHQx4_ASAP7_75t_* HB*_ASAP7_75t_*' \
+	LAYER_PARASITICS_FILE=$(abspath $(KIT_DIR))/setRC.tcl \
+	RCX_RULES=$(abspath $(KIT_DIR))/rcx_patterns.rules
+
+.PHONY: eco eco-views
+eco: kit-update
+	mkdir -p $(ECO_DIR)/start $(ECO_RESULTS)
+	cp $(FROZEN_ODB) $(ECO_DIR)/start/6_final.odb
+	cp $(FROZEN_SDC) $(ECO_DIR)/start/6_final.sdc
+	ECO_START_ODB=$(abspath $(ECO_DIR))/start/6_final.odb ECO_START_SDC=$(abspath $(ECO_DIR))/start/6_final.sdc \
+		ECO_KIT_DIR=$(abspath $(KIT_DIR)) ECO_DIR=$(abspath $(ECO_DIR)) ECO_ROUNDS=$(ECO_ROUNDS) \
+		ECO_SETUP_ITERATIONS=300 ECO_HOLD_MARGIN=5 ECO_HOLD_ITERATIONS=4000 \
+		$(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco.tcl) RUN_LOG_NAME_STEM=eco
+	$(MAKE) eco-views
+
+# The final report extracts again with RCX_RULES and reads the layer RC from LAYER_PARASITICS_FILE.
+eco-views:
+	$(ECO_ORFS) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
+# FROZEN GRID AND MACROS
+# What [frozen] cannot tell from the rerouted signals: the grid's shapes on every layer and the
+# macros' places and orientations.
+ECO_ODB = $(ECO_RESULTS)/6_final.odb
+
+.PHONY: check-frozen-grid check-frozen-grid-bad eco-targets eco-signoff
+check-frozen-grid:
+	FROZEN_ODB=$(FROZEN_ODB) CHECK_ODB=$(ECO_ODB) openroad -exit -no_init eco/check_frozen.tcl
+
+# The check must refuse a macro moved by one site and a missing M2 rail segment.
+check-frozen-grid-bad:
+	mkdir -p $(ECO_DIR)/frozen_bad
+	CHECK_DB=$(FROZEN_ODB) CHANGED_DB=$(ECO_DIR)/frozen_bad/changed.odb openroad -exit -no_init tests/cases/move_macro_and_rail.tcl
+	! FROZEN_ODB=$(FROZEN_ODB) CHECK_ODB=$(ECO_DIR)/frozen_bad/changed.odb openroad -exit -no_init eco/check_frozen.tcl \
+		> $(ECO_DIR)/frozen_bad/check.txt
+	tail -3 $(ECO_DIR)/frozen_bad/check.txt
+	grep -q "macro missing or changed" $(ECO_DIR)/frozen_bad/check.txt
+	grep -q "grid shape missing or changed: VDD M2" $(ECO_DIR)/frozen_bad/check.txt
+	@echo "check-frozen-grid refused the moved macro and the missing rail"
+
+# No banned instance may be left. The RTL is the frozen design's, so the redirect latency is read
+# from the frozen level's bench.
+eco-targets:
+	$(MAKE) check-targets TARGETS_ODB=$(ECO_ODB) TARGETS_BANNED_MAX=0 TARGETS_BENCH=build/signoff/eyre_bpu/report.json
+
+eco-signoff:
+	$(MAKE) check-frozen-grid
+	$(MAKE) eco-targets
+	$(SIGNOFF) run signoff/eyre_bpu_eco.toml

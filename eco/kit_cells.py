@@ -111,7 +111,6 @@ def smallest(cells, banned, family, vt, at_least):
 
 
 def targets_by_shape(cells, banned, kind, vt, at_least):
-    """Allowed cells keyed by the sorted sizes of their terms, each with its terms in pin names."""
     shapes = {}
     for family in TARGET_FAMILIES[kind]:
         name = smallest(cells, banned, family, vt, at_least)
@@ -125,7 +124,8 @@ def targets_by_shape(cells, banned, kind, vt, at_least):
 
 
 def decompose(name, cells, banned, kind):
-    """Gates (master, {pin: signal}) whose last one drives the cell's output, from the cell's terms."""
+    # Three-literal terms lose two literals to a helper gate, then two-literal terms are folded
+    # into one until an allowed cell has that shape. The last gate drives the old output.
     _, drive, vt = split_name(name)
     output, function = output_pin(cells[name])
     terms = two_level_terms(function, input_pins(cells[name]), kind)
@@ -163,7 +163,7 @@ def decompose(name, cells, banned, kind):
 
 
 def prove(name, cells, gates):
-    """Exhaustive truth table of the gates against the cell's own function."""
+    # Every input row, through the gates' own Liberty functions
     inputs = input_pins(cells[name])
     masks, full = input_masks(inputs)
     output, function = output_pin(cells[name])

@@ -28,7 +28,6 @@ def drive_value(drive):
 
 
 def read_cells(path):
-    """Cells of one Liberty file: {name: {pin: (direction, function or None)}}."""
     opener = gzip.open if path.endswith(".gz") else open
     cells = {}
     stack = []
@@ -165,7 +164,6 @@ class Expression:
         return set().union(*(self.names(child) for child in node[1]))
 
     def evaluate(self, masks, full, node=None):
-        """Truth table as a bit mask, one bit a row, from one mask per pin."""
         node = self.tree if node is None else node
         kind = node[0]
         if kind == "pin":
@@ -201,9 +199,9 @@ def input_masks(pins):
     return masks, full
 
 
+# Smallest input sets that, held at 1 with the rest at 0, make a monotone function true (its AND
+# terms), or, held at 0 with the rest at 1, make it false (its OR terms).
 def minimal_sets(mask, count, ones):
-    """Minimal input sets of a monotone function: set to 1 (ones) or to 0 (not ones) with the rest
-    at the other value, each such set makes the function true (ones) or false (not ones)."""
     everything = (1 << count) - 1
     found = []
     for subset in range(1 << count):
@@ -233,9 +231,9 @@ def is_monotone(mask, count):
     return True
 
 
+# The Liberty files write AOI211 as "(!A1 * !B * !C) + (!A2 * !B * !C)", so counting literals in the
+# text would ban it too. The terms are taken from the truth table of the complement instead.
 def two_level_terms(function, pins, kind):
-    """AND terms (kind "aoi") or OR terms (kind "oai") of an inverting two-level function, as lists
-    of pin names, or None if the complement is not monotone."""
     masks, full = input_masks(pins)
     inner = full & ~Expression(function).evaluate(masks, full)
     if not is_monotone(inner, len(pins)):
