@@ -180,8 +180,8 @@ check-kit-update-bad:
 
 # KIT-UPDATE ECO
 # On a copy of the frozen routed database, whichever one signs off: swaps and decompositions of the
-# banned cells, repair under the updated layer RC, reroute of the touched nets and extraction with
-# the updated rules. ORFS then writes the final views and the GDS of the variant eco.
+# banned cells, repair under the updated layer RC, a new route and extraction with the updated
+# rules. ORFS then writes the final views and the GDS of the variant eco.
 FROZEN_ODB ?= $(FLOW_RESULTS)/6_final.odb
 FROZEN_SDC ?= $(FLOW_RESULTS)/6_final.sdc
 ECO_THREADS ?= 4
@@ -197,16 +197,26 @@ ECO_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	LAYER_PARASITICS_FILE=$(abspath $(KIT_DIR))/setRC.tcl \
 	RCX_RULES=$(abspath $(KIT_DIR))/rcx_patterns.rules
 
-.PHONY: eco eco-views
-eco: kit-update
+ECO_ENV = ECO_START_ODB=$(abspath $(ECO_DIR))/start/6_final.odb ECO_START_SDC=$(abspath $(ECO_DIR))/start/6_final.sdc \
+	ECO_KIT_DIR=$(abspath $(KIT_DIR)) ECO_DIR=$(abspath $(ECO_DIR)) ECO_ROUNDS=$(ECO_ROUNDS) \
+	ECO_SETUP_ITERATIONS=300 ECO_HOLD_MARGIN=5 ECO_HOLD_ITERATIONS=4000
+
+.PHONY: eco eco-edit eco-route eco-views
+eco:
+	$(MAKE) eco-edit
+	$(MAKE) eco-route
+	$(MAKE) eco-views
+
+# Swaps, decompositions and repair up to the global route: 15 minutes and 4 GB on run B
+eco-edit: kit-update
 	mkdir -p $(ECO_DIR)/start $(ECO_RESULTS)
 	cp $(FROZEN_ODB) $(ECO_DIR)/start/6_final.odb
 	cp $(FROZEN_SDC) $(ECO_DIR)/start/6_final.sdc
-	ECO_START_ODB=$(abspath $(ECO_DIR))/start/6_final.odb ECO_START_SDC=$(abspath $(ECO_DIR))/start/6_final.sdc \
-		ECO_KIT_DIR=$(abspath $(KIT_DIR)) ECO_DIR=$(abspath $(ECO_DIR)) ECO_ROUNDS=$(ECO_ROUNDS) \
-		ECO_SETUP_ITERATIONS=300 ECO_HOLD_MARGIN=5 ECO_HOLD_ITERATIONS=4000 \
-		$(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco.tcl) RUN_LOG_NAME_STEM=eco
-	$(MAKE) eco-views
+	$(ECO_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_edit.tcl) RUN_LOG_NAME_STEM=eco_edit
+
+# Detailed route, extraction and the rounds on extracted parasitics; the router needs over 20 GB.
+eco-route:
+	$(ECO_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_route.tcl) RUN_LOG_NAME_STEM=eco_route
 
 # The final report extracts again with RCX_RULES and reads the layer RC from LAYER_PARASITICS_FILE.
 eco-views:

@@ -137,17 +137,18 @@ The ``set_wire_rc`` averages of ``setRC.tcl`` are kept, because the ECO estimate
 The ECO stage
 -------------
 
-``make eco`` runs ``eco/eco.tcl`` at 4 threads on a copy of the frozen database (``FROZEN_ODB``, by default the flow's ``6_final.odb``, and ``FROZEN_SDC``), in the ORFS variant ``eco`` under ``build/eco/flow``.
+``make eco`` runs two scripts at 4 threads on a copy of the frozen database (``FROZEN_ODB``, by default the flow's ``6_final.odb``, and ``FROZEN_SDC``), in the ORFS variant ``eco`` under ``build/eco/flow``, and then the flow's own final steps.
+``make eco-edit`` (``eco/eco_edit.tcl``) needs about 4 GB, and ``make eco-route`` (``eco/eco_route.tcl``) over 20 GB for the detailed router, so the second is started only when the machine has that much free.
 
 #. The frozen route is extracted with the updated rules, for the timing before the ECO.
 #. The banned cells are set dont_use, and the fill is removed.
 #. Each banned instance is swapped to its larger drive, or replaced by its gates. The gate that drives the old output keeps the instance name, and helper cells and nets are named ``eco_kit_N`` and ``eco_kit_net_N``.
 #. Changed and new cells are legalized with every other cell LOCKED, and set PLACED again after.
 #. All signal wires are destroyed and the block is routed globally with the flow's layers and adjustments. The global router skips a net that still has wires and repair then stops on it (RSZ-0074), and two nets in three are touched anyway.
-#. Slew, capacitance, setup and hold are repaired on global-route parasitics under the updated layer RC, inside an incremental global route, and legalized again.
-#. The detailed router routes the block to zero violations, and the fill is placed.
+#. Slew, capacitance, setup and hold are repaired on global-route parasitics under the updated layer RC, inside an incremental global route, and legalized again. ``eco_1_edit.odb`` is written.
+#. The route step routes the block globally again, so that later repair can estimate the nets it changes, and the detailed router routes it to zero violations. The fill is placed.
 #. The route is extracted with the updated rules. If a miss is left, a further round repairs on these parasitics, legalizes, destroys the wires of the touched nets only and reroutes them incrementally (``ECO_ROUNDS``, 2 by default).
-#. ``6_1_fill.odb`` and its SDC are written, and ORFS writes the final database, DEF, netlist and SPEF (its final report extracts with the updated rules through ``RCX_RULES`` and reads the updated layer RC through ``LAYER_PARASITICS_FILE``) and merges the GDS.
+#. ``6_1_fill.odb`` and its SDC are written, and ORFS writes the final database, DEF, netlist and SPEF (its final report extracts with the updated rules through ``RCX_RULES`` and reads the updated layer RC through ``LAYER_PARASITICS_FILE``) and merges the GDS (``make eco-views``).
 
 Each step prints an ``ECO STEP`` line with its time and the peak memory, and each timing point an ``ECO TIMING`` line for each corner.
 

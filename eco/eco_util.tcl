@@ -1,0 +1,130 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set eco_started [clock seconds]
+set step_started $eco_started
+set rerouted {}
+proc step_done {name} {
+  global step_started eco_started
+  set now [clock seconds]
+  set peak [lindex [exec grep VmHWM /proc/[pid]/status] 1]
+  puts [format "ECO STEP %-20s %6d s  total %6d s  peak %.1f GB" $name [expr {$now - $step_started}] \
+    [expr {$now - $eco_started}] [expr {$peak / 1048576.0}]]
+  set step_started $now
+}
+
+proc report_state {label} {
+  puts "ECO TIMING $label"
+  foreach corner $::env(CORNERS) {
+    puts [format "ECO TIMING %-5s setup WNS %8.1f TNS %10.1f  hold WNS %7.1f TNS %8.1f" $corner \
+      [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+      [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+  }
+  puts "ECO TIMING slew violations [sta::max_slew_violation_count],\
+    capacitance violations [sta::max_capacitance_violation_count]"
+  report_checks -path_delay max -group_path_count 1 -format end
+  report_checks -path_delay min -group_path_count 1 -format end
+}
+
+proc master_state {inst} {
+  return [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+proc snapshot {block} {
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [master_state $inst]
+  }
+  return $places
+}
+
+# Cells unchanged since the reference are locked, so that only swapped, resized and new cells move.
+proc legalize_changed {block reference} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $reference $name] &&
+        [dict get $reference $name] eq [master_state $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# A new master has other pin shapes, so every net on a cell changed or moved since the reference
+# loses its wires.
+proc destroy_touched_wires {block reference} {
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $reference $name] && [dict get $reference $name] eq [master_state $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set destroyed 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  dict for {name net} $nets {
+    dict set ::rerouted $name 1
+  }
+  puts "ECO nets touched [dict size $nets], wires destroyed $destroyed"
+}
+
+proc extract {rules spef} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc route {round} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt -drc_report_iter_step 5 -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+}
+
+proc read_design {odb sdc} {
+  read_db $odb
+  read_sdc $sdc
+  source $::env(ECO_KIT_DIR)/setRC.tcl
+  set_propagated_clock [all_clocks]
+}
+
+proc read_banned {} {
+  set banned {}
+  set handle [open $::env(ECO_KIT_DIR)/banned_cells.txt]
+  foreach line [split [read $handle] "\n"] {
+    if {[llength $line] > 0} {
+      lappend banned [lindex $line 0]
+    }
+  }
+  close $handle
+  set_dont_use [get_lib_cells $banned]
+  set_dont_use [get_lib_cells DFFHQx4_ASAP7_75t_*]
+  return $banned
+}
+
+# Global route of every net without wires, with the flow's layers and adjustments
+proc route_globally {report} {
+  source $::env(PLATFORM_DIR)/fastroute.tcl
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  global_route -congestion_iterations 30 -congestion_report_file $report -verbose
+}

@@ -87,7 +87,10 @@ It prints `N passed, N failed`.
 | `make views` | hand-off views of the final database into `build/views` |
 | `make picture` | the layout picture `runs/layout.png` from the newest database |
 | `make maps` | the routing map of the final database and the IR maps of the last sign-off run into `runs/` |
-| `make signoff` | the flow to GDS, the views, the whole sign-off run and the own checks |
+| `make kit-update`, `make check-kit-update` | the updated kit from the installed one into `build/eco/kit`, and its check |
+| `make eco` | the kit-update ECO on a copy of the final database, into `build/eco` |
+| `make eco-signoff` | the grid check, the targets and the sign-off run of the ECO (`signoff/eyre_bpu_eco.toml`) |
+| `make signoff` | the flow to GDS, the views, the whole sign-off run and the own checks, then the ECO and its sign-off |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from committed files.
 
@@ -100,8 +103,9 @@ It prints `N passed, N failed`.
 | `model/`, `tb/` | reference model and testbench |
 | `constraints/` | SDC by mode |
 | `flow/` | flow configuration and hook scripts |
+| `eco/` | the kit update and the ECO stage with its own checks |
 | `scripts/` | own checks and the CI script |
 | `signoff/` | sign-off configuration and the locked limits |
 | `tests/` | test inputs (`cases/`), planted faults (`faults/`) and simulation models of kit cells for own benches (`models/`) |
-| `doc/` | specification, interface, integration notes and the review table |
+| `doc/` | specification, interface, integration notes, the kit update and the review table |
 | `runs/` | run records and the layout picture |
