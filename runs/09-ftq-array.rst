@@ -152,6 +152,16 @@ Causes, each traced in the final database:
 * The late port register ``resolve[45]`` and the clock slew sit on ``clknet_leaf_35_clk_regs``, a BUFx8 leaf of 8 registers to which the post-tree hook also attached the clock pin of ``u_ftq.u_meta1``. Every leaf that took a macro clock pin is slowed the same way; the macro pins need a buffer of their own.
 * gatesim starts the netlists from random states and all ones. The bench compares ``ifu_target`` with the model in cycle 1, where the interface leaves the data outputs to the logic, so the compare fails before the reset has acted.
 
+A second whole run on the same database after the bench fix of commit 45ab1ca, ``signoff run signoff/eyre_bpu.toml --record -j 8`` in 24 minutes, with the stale rows removed from ``signoff/pending``:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 1119 s
+   OPEN  slack        29 of 36 items passed
+   OPEN  clocks       6 of 10 items passed
+   OPEN  electrical   7 of 13 items passed
+   SIGNOFF OPEN eyre_bpu (not signed off): 26 passed; open: slack, clocks, electrical
+
 Not run in this pass: the route repair to completion, the kit-update ECO on this database.
 
 ``make maps`` on the final database (``routing_map.png``, the busiest layer's share of its tracks in 5 um tiles, red at 70.5%): the west strip peaks at 57.5% (95th percentile 52.1%, mean 34.0%), the rest of the block at 70.5% (55.0%, 24.6%), in the band between the macro rows. Run B's FTQ array had reached 74%, twice the rest.

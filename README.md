@@ -9,13 +9,13 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 The design is **not signed off**.
 Run C of commit 4817f82 was placed, clock-tree synthesized and routed to zero router violations, and its whole `signoff run` passes routing, DRC, LVS, IR drop, power, placement, equivalence, crossings and the function checks on RTL ([runs/09-ftq-array.rst](runs/09-ftq-array.rst)).
-It ends in SIGNOFF FAIL on four classes, each listed with its figure and cause in [signoff/pending](signoff/pending): setup (-48.4 ps at SS) and hold (-9.8 ps at FF) with no repair after the route, clock slew and port-register skew on tree leaves that also carry a macro clock pin, signal slew on the FTQ read-index nets, and the gate-level simulation, whose bench compares an output one cycle before the reset defines it.
+A second whole run on the same database, after a bench fix (commit 45ab1ca), ends in SIGNOFF OPEN: 26 checks pass, and the three open classes stand in [signoff/pending](signoff/pending) with their figures and traced causes: setup (-48.4 ps at SS) and hold (-9.8 ps at FF) with no repair after the route, clock slew and port-register skew on tree leaves that also carry a macro clock pin, and signal slew on the FTQ read-index nets.
 
 ## Targets and results
 
 Layout and sign-off figures come from run C of commit 4817f82 (RTL frozen at that commit, [runs/09-ftq-array.rst](runs/09-ftq-array.rst)), timed by `signoff` at SS, TT and FF with 5% OCV, 35 ps of setup and 8 ps of hold uncertainty; run B of commit 67ce04c is the earlier pass ([runs/08-routed-pass.rst](runs/08-routed-pass.rst)).
 Timing, power and IR figures rest on the macros' typical-only views (derated by 10%) and are estimates in that respect.
-Bench, coverage and mutant figures come from the same sign-off run and from CI.
+Bench, coverage, mutant and gate-level figures come from the second sign-off run and from CI.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -57,7 +57,6 @@ Open:
 - No repair runs after the route. The route repair stage (`make route-repair`: extraction, repair of slew, setup and hold, reroute of the touched nets) repaired run C's setup to +0.18 ps and hold to +3.0 ps on extracted parasitics, but its reroute of 102 nets turned into a reroute of every net and was stopped ([runs/09-ftq-array.rst](runs/09-ftq-array.rst)); the repair must run in the router's own session next.
 - Clock slew and port-register skew on the tree leaves to which the post-tree hook adds a macro clock pin; the macro pins need their own buffer.
 - Slew on the select tree's index nets, which placement repaired on estimated wires without margin.
-- The gate-level simulation compares `ifu_target` one cycle before the registered reset defines it.
 - 62,898 placed cells against the 50,000 +-10% target of `make check-targets`.
 - The kit-update ECO has its scripts but has not run on run C's database.
 - Flow stages rerun by file date, as OpenROAD-flow-scripts decides, not by the content of their inputs.
