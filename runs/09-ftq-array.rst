@@ -197,3 +197,5 @@ Cells by class in the final database (``scripts/cell_classes.tcl``), against run
 
 A second attempt loaded the flow's layer settings and adjustments into the repair session before the incremental global route.
 The router's track assignment again handled every net (326,075 vertical wires, as in the full route), so that attempt was stopped at the start of its first pass too; the layer settings are not the cause.
+
+A four-way select tree with one-hot selects at each level (synthesis only, same RTL otherwise) gave 54,930 synthesized cells against 56,924 for the two-way tree and 48,283 for run B's one-hot read; it was not adopted in this pass.
