@@ -16,6 +16,7 @@ A second whole run on the same database, after a bench fix (commit 45ab1ca), end
 Layout and sign-off figures come from run C of commit 4817f82 (RTL frozen at that commit, [runs/09-ftq-array.rst](runs/09-ftq-array.rst)), timed by `signoff` at SS, TT and FF with 5% OCV, 35 ps of setup and 8 ps of hold uncertainty; run B of commit 67ce04c is the earlier pass ([runs/08-routed-pass.rst](runs/08-routed-pass.rst)).
 Timing, power and IR figures rest on the macros' typical-only views (derated by 10%) and are estimates in that respect.
 Bench, coverage, mutant and gate-level figures come from the second sign-off run and from CI.
+CI on a clean clone of commit 1f60aeb passed 8 of 8 steps in 22 minutes at 6 threads, beside other runs; the later commits touch only the README and runs/.
 
 | target | specification | measured | from |
 |---|---|---|---|
