@@ -44,10 +44,14 @@ proc net_driver_location {net} {
 }
 
 # MACRO CLOCK PINS ON THE REGISTER TREE
-# Each macro clock pin joins the leaf net whose driving buffer is nearest, so that the macro is clocked
-# with the registers around it.
+# Each macro clock pin gets a buffer of its own beside the leaf buffer nearest to it, driven from the
+# same net, so that the macro is clocked with the registers around it. A macro clock pin loads 25 fF,
+# five times a leaf's registers, and hung on the leaf itself it slowed that leaf's edge past the
+# clock slew limit and made its port registers late (run C).
 set leaves [register_tree_leaves $block]
 puts "Register tree leaf nets: [llength $leaves]"
+set macro_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set count 0
 foreach pin $::macro_clock_pins {
     lassign $pin inst_name mterm_name
     set inst [$block findInst $inst_name]
@@ -65,10 +69,22 @@ foreach pin $::macro_clock_pins {
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    puts [format "Macro clock pin %s/%s on %s, %.1f um from its driver" $inst_name $mterm_name \
-        [$best getName] [expr {$best_distance / 1000.0}]]
+    set leaf_buffer [[$best getFirstOutput] getInst]
+    set buffer [odb::dbInst_create $block $macro_buffer macro_clock_buffer_$count]
+    set net [odb::dbNet_create $block macro_clock_net_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    lassign [$leaf_buffer getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "Macro clock pin %s/%s on its own buffer beside %s, %.1f um from the pin" $inst_name $mterm_name \
+        [$leaf_buffer getName] [expr {$best_distance / 1000.0}]]
+    incr count
 }
+global_connect
+detailed_placement
 
 # PORT BUDGETS AFTER THE TREE
 # at_mean_arrival gives a reference pin only once the tree is built, so the SDC is read again here.

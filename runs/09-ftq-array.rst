@@ -199,3 +199,20 @@ A second attempt loaded the flow's layer settings and adjustments into the repai
 The router's track assignment again handled every net (326,075 vertical wires, as in the full route), so that attempt was stopped at the start of its first pass too; the layer settings are not the cause.
 
 A four-way select tree with one-hot selects at each level (synthesis only, same RTL otherwise) gave 54,930 synthesized cells against 56,924 for the two-way tree and 48,283 for run B's one-hot read; it was not adopted in this pass.
+
+Macro clock pins on buffers of their own (trial at the tree)
+------------------------------------------------------------
+
+A macro clock pin loads 25 fF (the fakeram views), about five times the registers of a leaf.
+``flow/cts_post.tcl`` now gives each macro clock pin a BUFx8 of its own beside the nearest leaf buffer, driven from the same net, instead of hanging the pin on the leaf.
+The clock tree step was rerun on run C's placement with that change (``build/runC_cts2``), and register clock pins were measured at TT on placement parasitics, the same way for both:
+
+.. code-block:: text
+
+                            run C tree             with macro buffers
+   clock pins over 60 ps    37, worst 135.6 ps     20, worst 76.3 ps
+                            (redirect[42])         (u_train.u_update_state, a gated branch of 184 registers)
+   setup, hold after repair +2.71 ps, +5.04 ps     +0.53 ps, +5.01 ps
+   hold buffers inserted    90                     100
+
+This trial went no further than the tree; the routed figures of run C above do not include it.

@@ -56,7 +56,7 @@ Closed:
 
 Open:
 - No repair runs after the route. The route repair stage (`make route-repair`: extraction, repair of slew, setup and hold, reroute of the touched nets) repaired run C's setup to +0.18 ps and hold to +3.0 ps on extracted parasitics, but its reroute of 102 nets turned into a reroute of every net and was stopped ([runs/09-ftq-array.rst](runs/09-ftq-array.rst)); the repair must run in the router's own session next.
-- Clock slew and port-register skew on the tree leaves to which the post-tree hook adds a macro clock pin; the macro pins need their own buffer.
+- Clock slew and port-register skew on the tree leaves to which the post-tree hook added a macro clock pin. The hook now gives each macro pin a buffer of its own; at the tree this cut the clock pins over 60 ps at TT from 37 to 20 (worst 135.6 to 76.3 ps, now on a gated branch), but it has not been through a routed run.
 - Slew on the select tree's index nets, which placement repaired on estimated wires without margin.
 - 62,898 placed cells against the 50,000 +-10% target of `make check-targets`.
 - The kit-update ECO has its scripts but has not run on run C's database.
