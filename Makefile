@@ -113,18 +113,12 @@ flow-%:
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 
 # ROUTE AND REPAIR ON THE EXTRACTED ROUTE
-# The router's database is kept as 5_2_route_drt.odb, and the repaired one takes the name that the
-# fill stage reads. Not yet part of make signoff: in run C the reroute of the 102 touched nets turned
-# into a reroute of every net, with 841,660 markers in its first pass, and was stopped.
-.PHONY: route route-repair
+# The router's database is kept as 5_2_route_drt.odb; the repair on the extracted route and the
+# reroute of what it touched run in the router's session (flow/route_repair.tcl, the flow's
+# POST_DETAIL_ROUTE_TCL), and the result is 5_2_route.odb.
+.PHONY: route
 route:
 	$(ORFS) $(abspath $(FLOW_RESULTS))/5_2_route.odb
-	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb
-	$(MAKE) route-repair
-
-route-repair:
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/route_repair.tcl) RUN_LOG_NAME_STEM=5_2_route_repair
-	cp $(FLOW_RESULTS)/5_2_route_repaired.odb $(FLOW_RESULTS)/5_2_route.odb
 
 # HAND-OFF VIEWS
 # GDS, LEF abstract, netlist, SPEF, SDC by mode and one Liberty timing model per corner, each corner
@@ -143,7 +137,8 @@ views:
 	ls -l $(VIEW_DIR)
 
 # FULL SIGN-OFF
-# From a clean checkout: placement, then the clock tree, routing and GDS from the repaired placement,
+# From a clean checkout: placement, then the clock tree, routing with its repair and GDS from the
+# repaired placement,
 # then the whole sign-off run and the own checks on the final database. The kit-update ECO follows on
 # that database, with its own sign-off run and checks.
 signoff:

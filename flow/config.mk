@@ -76,10 +76,15 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
 export EYRE_GRT_SETUP_ITERATIONS = 300
 
 # DETAILED ROUTE
-# The route runs to the router's own limit of passes. Repair on the extracted route follows as a stage
-# of its own, and its reroute of the touched nets is capped in passes.
+# The route runs to the router's own limit of passes. Repair on the extracted route follows in the
+# router's session, and its reroute of the touched nets is capped in passes. The margins allow for the
+# difference between the flow's extraction and sign-off's.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 export EYRE_ROUTE_SETUP_ITERATIONS = 300
-export EYRE_ROUTE_HOLD_MARGIN = 3
+export EYRE_ROUTE_SETUP_MARGIN = 5
+export EYRE_ROUTE_HOLD_MARGIN = 5
+export EYRE_ROUTE_SLEW_MARGIN = 15
+export EYRE_ROUTE_CAP_MARGIN = 10
 export EYRE_REPAIR_ROUTE_ITERATIONS = 30
 
 # FINAL REPORT
@@ -92,6 +97,11 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# Sinks further than this from their leaf buffer join a nearer leaf, and leaf buffers further than
+# this from the centroid of their sinks move to it (post-tree hook).
+export EYRE_STRAY_SINK_UM = 40
+export EYRE_LEAF_OFFSET_UM = 10
 
 # Setup repair after the tree stalls where a clock gate's enable misses by more than a buffer can
 # recover, so it is capped and the rest is left for the reports.

@@ -2,7 +2,11 @@ set block [ord::get_db_block]
 
 # REGISTER TREE LEAVES
 # Walk the tree from the clock port through the tree's buffers, stopping at clock gates. A net that
-# reaches register clock pins is a leaf of the ungated register tree.
+# reaches register or clock gate clock pins is a leaf of the ungated register tree.
+proc is_clock_sink {master} {
+    expr {[string match *DFF* $master] || [string match SDF* $master] || [string match ICG* $master]}
+}
+
 proc register_tree_leaves {block} {
     set leaves {}
     set visited {}
@@ -23,7 +27,7 @@ proc register_tree_leaves {block} {
                         lappend queue [$output getNet]
                     }
                 }
-            } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
+            } elseif {[is_clock_sink $master]} {
                 incr registers
             }
         }
@@ -43,13 +47,104 @@ proc net_driver_location {net} {
     return {0 0}
 }
 
+# STRAY SINKS
+# The tree builder's clustering can leave a sink far from its leaf buffer: in run C's tree the
+# clock gate of u_history sat 95 um from the leaf of three FTQ entry gates, at 66 ps of clock slew
+# (TT, placement parasitics). A sink more than EYRE_STRAY_SINK_UM from its leaf buffer moves to the
+# register leaf whose buffer is nearest to it.
+proc move_stray_sinks {block leaves limit} {
+    set drivers {}
+    foreach net $leaves {
+        lappend drivers [list $net [net_driver_location $net]]
+    }
+    set moved 0
+    foreach net $leaves {
+        lassign [net_driver_location $net] dx dy
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {![is_clock_sink [[$inst getMaster] getName]]} continue
+            lassign [$inst getLocation] x y
+            if {abs($x - $dx) + abs($y - $dy) <= $limit} continue
+            set best ""
+            set best_distance 0
+            foreach entry $drivers {
+                lassign $entry other location
+                lassign $location ox oy
+                set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $other
+                    set best_distance $distance
+                }
+            }
+            if {$best eq $net} continue
+            $iterm disconnect
+            $iterm connect $best
+            puts [format "Stray clock sink %s moved from %s to %s, %.1f um from its buffer" [$inst getName] \
+                [$net getName] [$best getName] [expr {$best_distance / 1000.0}]]
+            incr moved
+        }
+    }
+    return $moved
+}
+
+# LEAF BUFFERS AT THEIR SINKS
+# The tree builder leaves some leaf buffers at the branch point above them rather than among their
+# sinks, most often below clock gates: in run C's tree the leaf of 19 u_train.u_update_state
+# registers was driven from 35 um away, at 74 ps of clock slew (TT, placement parasitics). A leaf
+# buffer more than EYRE_LEAF_OFFSET_UM from the centroid of its sinks moves to that centroid;
+# detailed placement then legalizes it. The wire above it, driven by a buffer with no register
+# load, takes the length instead.
+proc centre_leaf_buffers {block limit} {
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set sx 0
+        set sy 0
+        set sinks 0
+        set buffers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[is_clock_sink $master]} {
+                lassign [$inst getLocation] x y
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
+                incr sinks
+            } elseif {[string match BUF* $master]} {
+                incr buffers
+            }
+        }
+        if {$sinks == 0 || $buffers > 0} continue
+        set cx [expr {$sx / $sinks}]
+        set cy [expr {$sy / $sinks}]
+        lassign [$driver getLocation] dx dy
+        if {abs($dx - $cx) + abs($dy - $cy) <= $limit} continue
+        $driver setLocation $cx $cy
+        incr moved
+    }
+    return $moved
+}
+
+set leaves [register_tree_leaves $block]
+puts "Register tree leaf nets: [llength $leaves]"
+set stray [move_stray_sinks $block $leaves [expr {int($::env(EYRE_STRAY_SINK_UM) * 1000)}]]
+set centred [centre_leaf_buffers $block [expr {int($::env(EYRE_LEAF_OFFSET_UM) * 1000)}]]
+utl::info FLW 933 "Clock tree: $stray stray sinks moved to a nearer leaf, $centred leaf buffers moved to their sinks."
+
 # MACRO CLOCK PINS ON THE REGISTER TREE
 # Each macro clock pin gets a buffer of its own beside the leaf buffer nearest to it, driven from the
 # same net, so that the macro is clocked with the registers around it. A macro clock pin loads 25 fF,
 # five times a leaf's registers, and hung on the leaf itself it slowed that leaf's edge past the
 # clock slew limit and made its port registers late (run C).
-set leaves [register_tree_leaves $block]
-puts "Register tree leaf nets: [llength $leaves]"
 set macro_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set count 0
 foreach pin $::macro_clock_pins {

@@ -1,41 +1,55 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_drt.odb 5_1_grt.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
+# POST-ROUTE REPAIR, INSIDE THE ROUTER'S SESSION
+# Sourced by the flow after the detailed route (POST_DETAIL_ROUTE_TCL). The repair runs in the
+# router's own session because the router then reroutes only what the repair touched, as the flow's
+# own antenna loop does. In a new session the router took every net for unrouted and laid new wires
+# over the old ones (run C: 841,660 markers in its first pass).
 set block [ord::get_db_block]
 
-# PARASITICS OF THE ROUTE
-# One SPEF, read for each corner, since with several corners a single read annotates only the first.
-set ::clock_tree_built 1
-read_sdc $::env(EYRE_SDC)
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_route.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
+# The router's own result is kept first, so that a failed repair loses nothing.
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_drt.odb
+
+proc route_repair_extract {} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/5_2_route.spef
+    # One SPEF, read for each corner, since with several corners a single read annotates only the first.
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
+    }
 }
 
-proc report_state {label} {
+proc route_repair_state {label} {
     puts "ROUTE REPAIR $label"
     report_worst_slack -max
     report_worst_slack -min
     report_tns
-    report_check_types -max_slew -max_capacitance -violators
+    puts "max slew violations [sta::max_slew_violation_count], max capacitance violations\
+        [sta::max_capacitance_violation_count]"
 }
-report_state before
+
+# PARASITICS OF THE ROUTE
+set ::clock_tree_built 1
+read_sdc $::env(EYRE_SDC)
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+route_repair_extract
+route_repair_state "before: extracted route"
 
 # CELLS BEFORE REPAIR
-set before [dict create]
+set ::route_repair_before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+    dict set ::route_repair_before [$inst getName] \
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
 # REPAIR
-# Slew and capacitance first, then setup, then hold without breaking setup.
+# Slew and capacitance first, with margin, since the select tree's index nets came out of the route
+# above the slew limit (run C); then setup, then hold without breaking setup. Nets that the repair
+# changes are estimated from the global route; all others keep the extraction.
 unset_dont_use [get_lib_cells HB*]
 global_route -start_incremental
-repair_design -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_iterations $::env(EYRE_ROUTE_SETUP_ITERATIONS) -verbose
+repair_design -slew_margin $::env(EYRE_ROUTE_SLEW_MARGIN) -cap_margin $::env(EYRE_ROUTE_CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(EYRE_ROUTE_SETUP_MARGIN) -repair_tns 100 \
+    -max_iterations $::env(EYRE_ROUTE_SETUP_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(EYRE_ROUTE_HOLD_MARGIN) -max_iterations $::env(EYRE_HOLD_ITERATIONS) -verbose
 
 # LEFTOVER HOLD
@@ -63,9 +77,9 @@ utl::info FLW 932 "Route repair: $leftover delay cells on [llength $endpoints] h
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name]} {
+    if {![dict exists $::route_repair_before $name]} {
         lappend changed $inst
-    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    } elseif {[lindex [dict get $::route_repair_before $name] 0] ne [[$inst getMaster] getName]} {
         lappend changed $inst
     } elseif {![$inst isFixed]} {
         $inst setPlacementStatus LOCKED
@@ -74,9 +88,9 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name]} {
-        $inst setPlacementStatus [lindex [dict get $before $name] 2]
-        if {[lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+    if {[dict exists $::route_repair_before $name]} {
+        $inst setPlacementStatus [lindex [dict get $::route_repair_before $name] 2]
+        if {[lindex [dict get $::route_repair_before $name] 1] ne [$inst getLocation] && [lsearch -exact $changed $inst] < 0} {
             lappend changed $inst
         }
     }
@@ -84,7 +98,8 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # REROUTE
-# Every net on a new, resized or moved cell loses its wires and is routed again.
+# Every net on a new, resized or moved cell loses its wires, and the router, still holding the rest
+# of the route, routes those nets again.
 set nets [dict create]
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -104,16 +119,9 @@ dict for {name net} $nets {
 }
 utl::info FLW 931 "Route repair: [llength $changed] cells new, resized or moved, wires of $removed of [dict size $nets] nets removed."
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair.rpt
-
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_repair.log \
     -droute_end_iter $::env(EYRE_REPAIR_ROUTE_ITERATIONS) -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/route_repair_antennas.log
 
 # CHECK ON THE NEW ROUTE
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_route.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
-}
-report_state after
-orfs_write_db $::env(RESULTS_DIR)/5_2_route_repaired.odb
+route_repair_extract
+route_repair_state "after: extracted route"
