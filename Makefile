@@ -6,10 +6,11 @@ CONFIG := signoff/eyre_bpu.toml
 
 include flow/flow.mk
 
-.PHONY: help bench mutants coverage early ci signoff check-fourstate check-targets check-targets-bad check-scan check-scan-bad trial-route views
+.PHONY: help bench mutants coverage early ci signoff check-fourstate check-targets check-targets-bad check-scan check-scan-bad trial-route views \
+	check-stamps check-stamps-bad
 
 help:
-	@echo "targets: bench mutants coverage synth floorplan place place-ci trial-route early ci signoff kit-update eco eco-signoff"
+	@echo "targets: bench mutants coverage synth floorplan place place-ci trial-route early ci signoff kit-update eco eco-signoff check-stamps"
 
 # FUNCTION
 bench:
@@ -102,13 +103,29 @@ maps:
 	python3 scripts/heatmap.py $(SIGNOFF_OUT)/ir/VDD.voltage.csv "X location" "Y location" Voltage runs/ir_vdd.png 440 low 2
 	python3 scripts/heatmap.py $(SIGNOFF_OUT)/ir/VSS.voltage.csv "X location" "Y location" Voltage runs/ir_vss.png 440 high 2
 
+# STAGE STAMPS ON PLACEHOLDER RESULTS
+check-stamps:
+	tests/cases/flow_stamps.sh
+
+# Stamps taken from the file names instead of their content must fail the test at the edited hook.
+STAMPS_BAD_DIR = build/stamps_bad
+
+check-stamps-bad:
+	mkdir -p $(STAMPS_BAD_DIR)
+	cp scripts/flow_stamps.py $(STAMPS_BAD_DIR)/
+	patch -s -d $(STAMPS_BAD_DIR) -p2 < tests/faults/flow_stamps_ignore_content.patch
+	! STAMPS_SCRIPT=$(STAMPS_BAD_DIR)/flow_stamps.py tests/cases/flow_stamps.sh > $(STAMPS_BAD_DIR)/test.txt 2>&1
+	grep "^FAILED" $(STAMPS_BAD_DIR)/test.txt
+	grep -q "^FAILED: sync did not print 'clock tree runs: flow/cts_post.tcl changed'" $(STAMPS_BAD_DIR)/test.txt
+	@echo "check-stamps refused the stamps that ignore content"
+
 # CONTINUOUS INTEGRATION
 ci:
 	scripts/ci_test.sh
 
 # ANY FLOW STAGE (make flow-cts, flow-route, flow-finish)
 flow-%:
-	$(ORFS) $*
+	$(call FLOW_STAGES,$*)
 
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 

@@ -36,6 +36,9 @@ step early signoff run signoff/eyre_bpu.toml --early build/flow/results/asap7/ey
 step place_checks_bad_input make place-checks-fail
 step floorplan_bad_input make check-floorplan-fails
 
+# STAGE STAMPS, AND THE TEST ON A PLANTED FAULT
+step stamps make check-stamps check-stamps-bad
+
 # KIT UPDATE, AND ITS CHECK ON TWO PLANTED FAULTS
 step kit_update make check-kit-update
 step kit_bad_input make check-kit-update-bad
