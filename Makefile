@@ -135,7 +135,7 @@ FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 # POST_DETAIL_ROUTE_TCL), and the result is 5_2_route.odb.
 .PHONY: route
 route:
-	$(ORFS) $(abspath $(FLOW_RESULTS))/5_2_route.odb
+	$(call FLOW_STAGES,$(abspath $(FLOW_RESULTS))/5_2_route.odb)
 
 # HAND-OFF VIEWS
 # GDS, LEF abstract, netlist, SPEF, SDC by mode and one Liberty timing model per corner, each corner
@@ -160,7 +160,7 @@ views:
 # that database, with its own sign-off run and checks.
 signoff:
 	$(MAKE) place
-	$(ORFS) finish
+	$(call FLOW_STAGES,finish)
 	$(MAKE) views
 	$(SIGNOFF) run $(CONFIG)
 	$(MAKE) check-fourstate

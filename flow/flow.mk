@@ -13,20 +13,26 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	DONT_USE_CELLS='DFFHQx4_ASAP7_75t_* HB*_ASAP7_75t_*'
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/eyre_bpu/$(FLOW_VARIANT)
 
+# STAGE STAMPS
+# The flow reruns a stage by the content of its inputs. The stamps are synced before every run of
+# flow stages and recorded after it, also after a failed run, so that the stages that finished are kept.
+STAMPS = python3 scripts/flow_stamps.py --threads $(FLOW_THREADS)
+FLOW_STAGES = $(STAMPS) sync $(FLOW_RESULTS) && { $(ORFS) $(1); status=$$?; $(STAMPS) record $(FLOW_RESULTS); exit $$status; }
+
 .PHONY: synth floorplan place place-gp place-ci
 
 synth:
-	$(ORFS) synth
+	$(call FLOW_STAGES,synth)
 
 floorplan:
-	$(ORFS) floorplan
+	$(call FLOW_STAGES,floorplan)
 
 place-gp:
-	$(ORFS) $(abspath $(FLOW_RESULTS))/3_3_place_gp.odb
+	$(call FLOW_STAGES,$(abspath $(FLOW_RESULTS))/3_3_place_gp.odb)
 
 # The clock tree starts from 3_place.odb, so the repaired placement takes its place.
 place:
-	$(ORFS) place place_repair_timing
+	$(call FLOW_STAGES,place place_repair_timing)
 	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
 
 # CI GATE THROUGH GLOBAL PLACEMENT

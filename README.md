@@ -60,7 +60,6 @@ Open:
 - Slew on the select tree's index nets, which placement repaired on estimated wires without margin.
 - 62,898 placed cells against the 50,000 +-10% target of `make check-targets`.
 - The kit-update ECO has its scripts but has not run on run C's database.
-- Flow stages rerun by file date, as OpenROAD-flow-scripts decides, not by the content of their inputs.
 
 ## Tools
 
@@ -73,7 +72,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the function checks with coverage and mutants, the four-state simulation, the flow through global placement with its own checks and the floorplan targets, `signoff run --early` on the placed database, and the own checks on bad inputs.
+It runs the function checks with coverage and mutants, the four-state simulation, the flow through global placement with its own checks and the floorplan targets, `signoff run --early` on the placed database, the stage stamps test with its planted fault, and the own checks on bad inputs.
 It prints `N passed, N failed`.
 
 | command | what it does |
@@ -84,7 +83,7 @@ It prints `N passed, N failed`.
 | `make place-ci` | the flow through global placement with its checks |
 | `make trial-route` | global route of the repaired placement before the tree, for congestion |
 | `make trial-cts` | clock tree on the repaired placement without repair, with the gated-branch report |
-| `make check-floorplan`, `make check-fourstate`, `make check-targets` | own checks |
+| `make check-floorplan`, `make check-fourstate`, `make check-targets`, `make check-stamps` | own checks |
 | `make flow-STAGE` | any stage of OpenROAD-flow-scripts, for example `make flow-cts` |
 | `make route`, `make route-repair` | the detailed route, then the repair stage on its extracted route (not yet part of `make signoff`) |
 | `make views` | hand-off views of the final database into `build/views` |
@@ -94,6 +93,11 @@ It prints `N passed, N failed`.
 | `make eco` | the kit-update ECO on a copy of the final database, into `build/eco` |
 | `make eco-signoff` | the grid check, the targets and the sign-off run of the ECO (`signoff/eyre_bpu_eco.toml`) |
 | `make signoff` | the flow to GDS, the views, the whole sign-off run and the own checks, then the ECO and its sign-off |
+
+Flow stages rerun when the content of their inputs changes, not their file dates.
+Before and after every run of flow stages, `scripts/flow_stamps.py` compares and records a stamp of each stage's inputs: the stage's hook scripts and section of `flow/config.mk`, the RTL, constraints, flow command line and tool versions for synthesis, and the thread count for the detailed route.
+Each stamp includes the one of the stage before, so the first changed stage and all later ones are deleted and rerun, while the results of the others get new dates and stay (only the GDS merge repeats on every `finish`, as OpenROAD-flow-scripts has it).
+A results folder from before the stamps is deleted in full by its first run, unless `python3 scripts/flow_stamps.py --threads 8 record build/flow/results/asap7/eyre_bpu/base` adopts it, which is correct only if its results come from the checked-out files.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from committed files.
 
