@@ -133,8 +133,11 @@ FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 # The router's database is kept as 5_2_route_drt.odb; the repair on the extracted route and the
 # reroute of what it touched run in the router's session (flow/route_repair.tcl, the flow's
 # POST_DETAIL_ROUTE_TCL), and the result is 5_2_route.odb.
-.PHONY: route
+.PHONY: route route-stages
 route:
+	$(MAKE) --no-print-directory route-stages FLOW_THREADS=$(ROUTE_THREADS)
+
+route-stages:
 	$(call FLOW_STAGES,$(abspath $(FLOW_RESULTS))/5_2_route.odb)
 
 # HAND-OFF VIEWS
@@ -160,6 +163,7 @@ views:
 # that database, with its own sign-off run and checks.
 signoff:
 	$(MAKE) place
+	$(MAKE) route
 	$(call FLOW_STAGES,finish)
 	$(MAKE) views
 	$(SIGNOFF) run $(CONFIG)
