@@ -3,8 +3,31 @@ set block [ord::get_db_block]
 # REGISTER TREE LEAVES
 # Walk the tree from the clock port through the tree's buffers, stopping at clock gates. A net that
 # reaches register or clock gate clock pins is a leaf of the ungated register tree.
+proc sink_kind {master} {
+    if {[string match *DFF* $master] || [string match SDF* $master]} {
+        return register
+    }
+    if {[string match ICG* $master]} {
+        return gate
+    }
+    return ""
+}
+
 proc is_clock_sink {master} {
-    expr {[string match *DFF* $master] || [string match SDF* $master] || [string match ICG* $master]}
+    expr {[sink_kind $master] ne ""}
+}
+
+# A leaf's kinds of sink: a leaf that clocks only gates is earlier than one that clocks registers.
+proc leaf_kinds {net} {
+    set kinds {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set kind [sink_kind [[[$iterm getInst] getMaster] getName]]
+        if {$kind ne "" && [lsearch -exact $kinds $kind] < 0} {
+            lappend kinds $kind
+        }
+    }
+    return $kinds
 }
 
 proc register_tree_leaves {block} {
@@ -51,11 +74,11 @@ proc net_driver_location {net} {
 # The tree builder's clustering can leave a sink far from its leaf buffer: in run C's tree the
 # clock gate of u_history sat 95 um from the leaf of three FTQ entry gates, at 66 ps of clock slew
 # (TT, placement parasitics). A sink more than EYRE_STRAY_SINK_UM from its leaf buffer moves to the
-# register leaf whose buffer is nearest to it.
+# nearest leaf that clocks sinks of its kind, register or clock gate, so that its arrival stays.
 proc move_stray_sinks {block leaves limit} {
     set drivers {}
     foreach net $leaves {
-        lappend drivers [list $net [net_driver_location $net]]
+        lappend drivers [list $net [net_driver_location $net] [leaf_kinds $net]]
     }
     set moved 0
     foreach net $leaves {
@@ -63,13 +86,15 @@ proc move_stray_sinks {block leaves limit} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
-            if {![is_clock_sink [[$inst getMaster] getName]]} continue
+            set kind [sink_kind [[$inst getMaster] getName]]
+            if {$kind eq ""} continue
             lassign [$inst getLocation] x y
             if {abs($x - $dx) + abs($y - $dy) <= $limit} continue
             set best ""
             set best_distance 0
             foreach entry $drivers {
-                lassign $entry other location
+                lassign $entry other location kinds
+                if {[lsearch -exact $kinds $kind] < 0} continue
                 lassign $location ox oy
                 set distance [expr {abs($x - $ox) + abs($y - $oy)}]
                 if {$best eq "" || $distance < $best_distance} {
@@ -141,8 +166,9 @@ set centred [centre_leaf_buffers $block [expr {int($::env(EYRE_LEAF_OFFSET_UM) *
 utl::info FLW 933 "Clock tree: $stray stray sinks moved to a nearer leaf, $centred leaf buffers moved to their sinks."
 
 # MACRO CLOCK PINS ON THE REGISTER TREE
-# Each macro clock pin gets a buffer of its own beside the leaf buffer nearest to it, driven from the
-# same net, so that the macro is clocked with the registers around it. A macro clock pin loads 25 fF,
+# Each macro clock pin gets a buffer of its own beside the nearest leaf buffer that clocks registers,
+# driven from the same net, so that the macro is clocked with the registers around it. A leaf of clock
+# gates alone is clocked early and would make the macro's write data miss. A macro clock pin loads 25 fF,
 # five times a leaf's registers, and hung on the leaf itself it slowed that leaf's edge past the
 # clock slew limit and made its port registers late (run C).
 set macro_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
@@ -157,6 +183,7 @@ foreach pin $::macro_clock_pins {
     set best ""
     set best_distance 0
     foreach net $leaves {
+        if {[lsearch -exact [leaf_kinds $net] register] < 0} continue
         lassign [net_driver_location $net] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < $best_distance} {

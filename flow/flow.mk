@@ -19,7 +19,7 @@ FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/eyre_bpu/$(FLOW_VARIANT)
 # The detailed route repeats exactly only at one thread count, so it is pinned.
 ROUTE_THREADS ?= 12
 STAMPS = python3 scripts/flow_stamps.py --threads $(ROUTE_THREADS)
-FLOW_STAGES = $(STAMPS) sync $(FLOW_RESULTS) && { $(ORFS) $(1); status=$$?; $(STAMPS) record $(FLOW_RESULTS); exit $$status; }
+FLOW_STAGES = $(STAMPS) sync $(FLOW_RESULTS) && { $(ORFS) $(1); status=$$?; $(STAMPS) record --after-sync $(FLOW_RESULTS); exit $$status; }
 
 .PHONY: synth floorplan place place-gp place-ci
 

@@ -12,6 +12,7 @@ from pathlib import Path
 
 PROJECT = Path(__file__).resolve().parent.parent
 STAMP_FILE = "flow_stamps.json"
+PENDING_FILE = "flow_stamps.pending.json"
 
 
 def fail(message):
@@ -19,8 +20,9 @@ def fail(message):
 
 
 class Stage:
-    def __init__(self, name, results, steps, headings, logs=()):
+    def __init__(self, name, final, results, steps, headings, logs=()):
         self.name = name
+        self.final = final  # written last, so the stage is complete only with it
         self.results = results  # name patterns in the results folder
         self.steps = steps  # flow steps whose PRE_, POST_ or own _TCL hooks belong here
         self.headings = headings
@@ -33,16 +35,16 @@ class Stage:
 # ROUTING LAYERS belongs to the floorplan, which sets the router's layers, and PINS to the placement,
 # where the pins are placed.
 STAGES = [
-    Stage("synthesis", ["1_*", "mem*.json", "clock_period.txt"], ["SYNTH", "SYNTH_CANONICALIZE"],
+    Stage("synthesis", "1_synth.odb", ["1_*", "mem*.json", "clock_period.txt"], ["SYNTH", "SYNTH_CANONICALIZE"],
           ["SOURCES", "LIBRARIES", "SYNTHESIS"]),
-    Stage("floorplan", ["2_*"], ["FLOORPLAN", "FOOTPRINT", "FASTROUTE", "MACRO_PLACE", "MACRO_PLACEMENT",
+    Stage("floorplan", "2_floorplan.odb", ["2_*"], ["FLOORPLAN", "FOOTPRINT", "FASTROUTE", "MACRO_PLACE", "MACRO_PLACEMENT",
                                  "TAPCELL", "PDN"], ["FLOORPLAN", "ROUTING LAYERS"]),
-    Stage("placement", ["3_*"], ["GLOBAL_PLACE_SKIP_IO", "IO_PLACEMENT", "GLOBAL_PLACE", "RESIZE",
+    Stage("placement", "3_place.odb", ["3_*"], ["GLOBAL_PLACE_SKIP_IO", "IO_PLACEMENT", "GLOBAL_PLACE", "RESIZE",
                                  "DETAIL_PLACE", "REPAIR_TIMING_POST_PLACE"], ["PINS", "PLACEMENT"]),
-    Stage("clock tree", ["4_*"], ["CTS"], ["CLOCK TREE"]),
-    Stage("global route", ["5_1_*", "route.guide"], ["GLOBAL_ROUTE"], ["GLOBAL ROUTE"]),
-    Stage("detailed route", ["5_2_*", "maze*.log"], ["DETAIL_ROUTE"], ["DETAILED ROUTE"]),
-    Stage("finish", ["5_3_*", "5_route.*", "6_*"], ["FILLCELL", "DENSITY_FILL", "FINAL_REPORT"],
+    Stage("clock tree", "4_cts.odb", ["4_*"], ["CTS"], ["CLOCK TREE"]),
+    Stage("global route", "5_1_grt.odb", ["5_1_*", "route.guide"], ["GLOBAL_ROUTE"], ["GLOBAL ROUTE"]),
+    Stage("detailed route", "5_2_route.odb", ["5_2_*", "maze*.log"], ["DETAIL_ROUTE"], ["DETAILED ROUTE"]),
+    Stage("finish", "6_final.odb", ["5_3_*", "5_route.*", "6_*"], ["FILLCELL", "DENSITY_FILL", "FINAL_REPORT"],
           ["FINAL REPORT"], logs=["6_report.log"]),
 ]
 
@@ -264,6 +266,10 @@ def stage_results(stage, results):
     return found
 
 
+def complete(stage, results):
+    return (results / stage.final).exists()
+
+
 def load(results):
     path = results / STAMP_FILE
     if not path.exists():
@@ -306,6 +312,8 @@ def sync(results, project, threads):
     inputs, input_files = stage_inputs(project, threads)
     current = chain(inputs)
     stored = load(results)
+    if results.is_dir():
+        (results / PENDING_FILE).write_text(json.dumps(current, sort_keys=True) + "\n")
 
     # Every result of a stage gets the same date, one millisecond after the stage before, so that make
     # finds no step of the flow older than the one it reads. The dates also clear every input, in case
@@ -317,7 +325,7 @@ def sync(results, project, threads):
     for index, stage in enumerate(STAGES):
         found = stage_results(stage, results)
         old = stored.get(stage.name)
-        if old is not None and old["stamp"] == current[stage.name]["stamp"] and found:
+        if old is not None and old["stamp"] == current[stage.name]["stamp"] and complete(stage, results):
             moment = start + index * 1_000_000
             for path in found:
                 os.utime(path, ns=(moment, moment))
@@ -343,13 +351,22 @@ def sync(results, project, threads):
     print("flow stamps: all stages up to date")
 
 
-def record(results, project, threads):
+# The stamps of a run are those of the inputs when it started, so that a file edited during the run is
+# seen as changed by the next one. A stage is recorded only when complete and after its predecessor.
+def record(results, project, threads, after_sync):
     inputs, _ = stage_inputs(project, threads)
     current = chain(inputs)
+    pending = results / PENDING_FILE
+    if after_sync:
+        if not pending.exists():
+            fail(f"{pending} missing: record --after-sync needs a sync before the run")
+        current = json.loads(pending.read_text())
+        pending.unlink()
     stored = {}
     for stage in STAGES:
-        if stage_results(stage, results):
-            stored[stage.name] = current[stage.name]
+        if not complete(stage, results):
+            break
+        stored[stage.name] = current[stage.name]
     save(results, stored)
     print(f"flow stamps: recorded {', '.join(stored) or 'no stage'}")
 
@@ -360,13 +377,14 @@ def main():
     parser.add_argument("results", type=Path, help="results folder of the flow variant")
     parser.add_argument("--threads", type=int, required=True, help="NUM_CORES of the flow")
     parser.add_argument("--project", type=Path, default=PROJECT)
+    parser.add_argument("--after-sync", action="store_true", help="record the inputs as the last sync saw them")
     arguments = parser.parse_args()
 
     project = arguments.project.resolve()
     if arguments.command == "sync":
         sync(arguments.results, project, arguments.threads)
     else:
-        record(arguments.results, project, arguments.threads)
+        record(arguments.results, project, arguments.threads, arguments.after_sync)
 
 
 if __name__ == "__main__":

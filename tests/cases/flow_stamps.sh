@@ -152,4 +152,27 @@ expect_output "hook variable POST_LEC_TCL is not placed in a stage"
 expect_kept "${stages[@]}"
 echo "--- unknown heading and hook variable refused, results kept"
 
+# (7) PARTIAL STAGE
+# A stopped global route leaves route.guide without 5_1_grt.odb: it is not recorded, and it reruns.
+cp "$scratch/config.mk" "$project/flow/config.mk"
+make_results
+rm "$results/5_1_grt.odb"
+stamps record > "$scratch/sync.txt"
+expect_output "recorded synthesis, floorplan, placement, clock tree"
+grep -q "global route" "$scratch/sync.txt" && fail "a global route without 5_1_grt.odb was recorded"
+sync_results
+expect_output "global route runs: no stamp"
+expect_removed global_route detailed_route finish
+echo "--- partial global route: not recorded, rerun"
+
+# (8) EDIT DURING A RUN
+# A hook edited between the sync and the record of a run stays changed for the next run.
+make_results
+sync_results
+echo "# edited during the run" >> "$project/flow/grt_post.tcl"
+stamps record --after-sync > /dev/null
+sync_results
+expect_output "global route runs: flow/grt_post.tcl changed"
+echo "--- hook edited during a run: rerun by the next"
+
 echo "flow stamps test passed"
