@@ -214,7 +214,7 @@ check-kit-update-bad:
 # rules. ORFS then writes the final views and the GDS of the variant eco.
 FROZEN_ODB ?= $(FLOW_RESULTS)/6_final.odb
 FROZEN_SDC ?= $(FLOW_RESULTS)/6_final.sdc
-ECO_THREADS ?= 4
+ECO_THREADS ?= $(ROUTE_THREADS)
 ECO_ROUNDS ?= 2
 ECO_DIR = build/eco
 ECO_RESULTS = $(ECO_DIR)/flow/results/asap7/eyre_bpu/eco
@@ -229,13 +229,15 @@ ECO_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 
 ECO_ENV = ECO_START_ODB=$(abspath $(ECO_DIR))/start/6_final.odb ECO_START_SDC=$(abspath $(ECO_DIR))/start/6_final.sdc \
 	ECO_KIT_DIR=$(abspath $(KIT_DIR)) ECO_DIR=$(abspath $(ECO_DIR)) ECO_ROUNDS=$(ECO_ROUNDS) \
-	ECO_SETUP_ITERATIONS=300 ECO_HOLD_MARGIN=5 ECO_HOLD_ITERATIONS=4000
+	ECO_SETUP_ITERATIONS=300 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_HOLD_ITERATIONS=4000 \
+	ECO_SLEW_MARGIN=15 ECO_CAP_MARGIN=10
 
 .PHONY: eco eco-edit eco-route eco-views
 eco:
 	$(MAKE) eco-edit
 	$(MAKE) eco-route
 	$(MAKE) eco-views
+	$(MAKE) views-eco
 
 # Swaps, decompositions and repair up to the global route: 15 minutes and 4 GB on run B
 eco-edit: kit-update
@@ -252,6 +254,11 @@ eco-route:
 eco-views:
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+
+# Hand-off views of the ECO database, as make views writes them for the frozen one
+.PHONY: views-eco
+views-eco:
+	$(MAKE) views VIEW_DIR=$(ECO_DIR)/views FLOW_RESULTS=$(ECO_RESULTS) FINAL_ODB=$(ECO_RESULTS)/6_final.odb
 
 # FROZEN GRID AND MACROS
 # What [frozen] cannot tell from the rerouted signals: the grid's shapes on every layer and the

@@ -34,8 +34,8 @@ for {set round 2} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   remove_fillers
   set reference [snapshot $block]
   global_route -start_incremental
-  repair_design -verbose
-  repair_timing -setup -setup_margin 0 -repair_tns 20 -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 20 -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_iterations $::env(ECO_HOLD_ITERATIONS) -verbose
   legalize_changed $block $reference
   destroy_touched_wires $block $reference
