@@ -5,7 +5,7 @@ Eyre-BPU is a flat hard block, ``eyre_bpu``, of about 220 x 170 um on ASAP7 with
 It is placed between instruction fetch, which abuts its west edge, and the backend, which lies far to the east.
 Fetch targets leave on the west edge, and redirects, commits and configuration arrive on the east edge.
 The exact outline is the one in the LEF abstract.
-The behaviour at the ports is specified in the interface specification (doc/interface.rst), and the backend must follow its section Protocol rules for the backend.
+The behaviour at the ports is specified in the Eyre-BPU interface document, and the backend must follow its section Protocol rules for the backend.
 
 Pins
 ----
@@ -156,11 +156,10 @@ The SRAM tables are swept in cycles 1 to 256, and prediction meanwhile runs on t
 Scan
 ----
 
-The block has full scan on eight balanced chains of about 1,750 flops each.
-The exact chain lengths are in the scan report recorded in runs/.
+The block has full scan on eight balanced chains, seven of 1,650 flops and one of 1,651 (13,201 in all).
 
 * ``scan_en`` high selects shift. The ICG test enables are tied to it, so every gated flop shifts.
-* Shift at up to 100 MHz (``clk`` at 10 ns) for the length of the longest chain, then lower ``scan_en`` for the capture cycle. A full load takes about 17.5 us at 100 MHz.
+* Shift at up to 100 MHz (``clk`` at 10 ns) for the length of the longest chain, then lower ``scan_en`` for the capture cycle. A full load takes about 16.5 us at 100 MHz.
 * The macros are not on the chains. Their inputs toggle during shift and their contents are lost, so functional operation after a test starts with a reset, which sweeps them.
 
 Power

@@ -6,7 +6,7 @@ Each cycle it predicts the next fetch block of up to 32 bytes and queues it for 
 The backend lies far to the east. It redirects the block after a misprediction, commits resolved blocks to train it and configures it in-band.
 We harden it flat on ASAP7 at 900 MHz, with about 50,000 placed standard cells and 17 SRAM macros, and then take it through a kit-update ECO.
 
-What is seen at the ports and registers, cycle by cycle, is specified in the interface specification (doc/interface.rst), which decides wherever it and this plan differ.
+What is seen at the ports and registers, cycle by cycle, is specified in the Eyre-BPU interface document, which decides wherever it and this plan differ.
 
 Design
 ------
