@@ -157,21 +157,36 @@ views:
 	ls -l $(VIEW_DIR)
 
 # FULL SIGN-OFF
-# From a clean checkout: placement, then the clock tree, routing with its repair and GDS from the
-# repaired placement,
-# then the whole sign-off run and the own checks on the final database. The kit-update ECO follows on
-# that database, with its own sign-off run and checks.
+# From a clean checkout: placement, the clock tree, routing with its repair and GDS. The frozen level's
+# views, sign-off run and own checks then run beside the kit-update ECO on its final database, and the
+# ECO's sign-off follows. Every verdict is kept in build/status and the target fails at the end if any
+# of them did.
+STATUS_DIR = build/status
+
+.PHONY: signoff signoff-frozen signoff-status
 signoff:
+	rm -rf $(STATUS_DIR)
+	mkdir -p $(STATUS_DIR)
 	$(MAKE) place
 	$(MAKE) route
 	$(call FLOW_STAGES,finish)
-	$(MAKE) views
-	$(SIGNOFF) run $(CONFIG)
-	$(MAKE) check-fourstate
-	$(MAKE) check-scan SCAN_ODB=$(FINAL_ODB)
-	$(MAKE) check-targets TARGETS_ODB=$(FINAL_ODB) TARGETS_BENCH=build/signoff/eyre_bpu/report.json
-	$(MAKE) eco
+	$(MAKE) -j2 --no-print-directory signoff-frozen eco
 	$(MAKE) eco-signoff
+	$(MAKE) signoff-status
+
+signoff-frozen:
+	mkdir -p $(STATUS_DIR)
+	$(MAKE) views
+	$(SIGNOFF) run $(CONFIG); echo $$? > $(STATUS_DIR)/signoff_eyre_bpu
+	$(MAKE) check-fourstate; echo $$? > $(STATUS_DIR)/check_fourstate
+	$(MAKE) check-scan SCAN_ODB=$(FINAL_ODB); echo $$? > $(STATUS_DIR)/check_scan
+	$(MAKE) check-targets TARGETS_ODB=$(FINAL_ODB) TARGETS_BENCH=build/signoff/eyre_bpu/report.json; \
+		echo $$? > $(STATUS_DIR)/check_targets
+
+signoff-status:
+	@failed=0; for file in $(STATUS_DIR)/*; do \
+		echo "$$(basename $$file): exit $$(cat $$file)"; [ "$$(cat $$file)" = 0 ] || failed=1; \
+	done; exit $$failed
 
 # KIT UPDATE
 # Banned cells from the flow's Liberty files, and the layer RC and extraction rules with 10% more
@@ -286,6 +301,7 @@ eco-targets:
 	$(MAKE) check-targets TARGETS_ODB=$(ECO_ODB) TARGETS_BANNED_MAX=0 TARGETS_BENCH=build/signoff/eyre_bpu/report.json
 
 eco-signoff:
-	$(MAKE) check-frozen-grid
-	$(MAKE) eco-targets
-	$(SIGNOFF) run signoff/eyre_bpu_eco.toml
+	mkdir -p $(STATUS_DIR)
+	$(MAKE) check-frozen-grid; echo $$? > $(STATUS_DIR)/check_frozen_grid
+	$(MAKE) eco-targets; echo $$? > $(STATUS_DIR)/check_targets_eco
+	$(SIGNOFF) run signoff/eyre_bpu_eco.toml; echo $$? > $(STATUS_DIR)/signoff_eyre_bpu_eco
