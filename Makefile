@@ -140,6 +140,12 @@ route:
 route-stages:
 	$(call FLOW_STAGES,$(abspath $(FLOW_RESULTS))/5_2_route.odb)
 
+# Threshold swaps alone on a routed database, the last step of the route stage, as a stage of its own
+# for a database routed before that step existed. It writes 5_2_route_vt.odb beside the route.
+.PHONY: route-vt-eco
+route-vt-eco:
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/route_vt_eco.tcl) RUN_LOG_NAME_STEM=route_vt_eco
+
 # HAND-OFF VIEWS
 # GDS, LEF abstract, netlist, SPEF, SDC by mode and one Liberty timing model per corner, each corner
 # in a session of its own.

@@ -458,9 +458,38 @@ The final database of the first routed pass (run B of commit 67ce04c) held 56,33
 The hold line is the least certain and is measured after the first clock tree.
 The estimate is checked against synthesis and against the cell count by class after the first clock tree, both recorded in runs/.
 If the count stays off 50,000 with the uBTB at the end of its range, the estimate is corrected rather than the design.
-Run C of commit 4817f82, the frozen RTL, placed 58,166 cells and its final database holds 62,898: 13,201 flops, 148 clock gates, 3,355 clock-tree cells, 1,462 hold delay cells, 303 port buffers, 268 repair buffers and 44,161 other logic cells.
-The FTQ read through a select tree by index bit, which lets the entries stand as rows, accounts for about 8,200 of the logic cells beyond run B's, so the FTQ line above is low by that much and the hold line high by about 3,000.
-The estimate is corrected by class once the design closes.
+The frozen RTL (commit 4817f82) places 58,166 cells, and the final database of run D holds 62,579.
+By class, against the estimate above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - class
+     - estimate
+     - run D, final
+   * - flops
+     - about 14,000
+     - 13,201
+   * - logic, with clock gates and port buffers
+     - about 27,900
+     - 44,634
+   * - clock tree
+     - 4,000 with repair
+     - 3,355
+   * - repair buffers
+     - (with the clock tree)
+     - 279
+   * - hold delay
+     - 4,000 to 7,000
+     - 1,110
+   * - total
+     - 49,900 to 52,900
+     - 62,579
+
+The FTQ read through a select tree by index bit, which lets the entries stand as rows, accounts for about 8,200 of the logic cells beyond run B's, so the FTQ line above is low by that much.
+Scan stitching by clock branch and the macro clocks on the register tree cut the hold line to about a fifth of its estimate.
+The corrected estimate for this RTL is therefore about 62,500 cells, and the 50,000 of the requirements is missed by 25%.
 The sign-off cell limit is 67,000.
 
 Levels and sign-off

@@ -125,3 +125,9 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -output_ma
 # CHECK ON THE NEW ROUTE
 route_repair_extract
 route_repair_state "after: extracted route"
+
+# THRESHOLD SWAPS
+# The reroute moves neighbouring nets, so the last misses are fixed by swaps that need no new route.
+source $::env(EYRE_FLOW_DIR)/vt_swap.tcl
+vt_swap_repair $::env(EYRE_VT_SETUP_MARGIN) $::env(EYRE_VT_HOLD_MARGIN) $::env(EYRE_VT_ROUNDS)
+route_repair_state "after threshold swaps"

@@ -35,3 +35,105 @@ Global route
    wire             654,493 um, 0 overflow         653,644 um, 0 overflow
    setup            -26.33 ps, TNS -253.5 ps       -0.99 ps, TNS -1.92 ps
    hold             -6.50 ps                       +5.05 ps
+
+The global route's repair ran on the clock tree's new arrivals and closed setup to within 1 ps; the miss of run C at this stage (the training queue and the FTQ read) is gone.
+
+Detailed route
+--------------
+
+``make route`` at 12 threads: the router converged in eight passes, 1 h 47 min with a peak of 29.3 GB, much as in run C.
+
+.. code-block:: text
+
+   pass         0       1      2      3   4   5   6   7
+   run C        22,561  3,735  3,127  68  6   5   5   0
+   run D        22,461  3,672  3,011  95  8   7   7   0
+
+Wire came to 533,910 um with 716,506 vias.
+
+Repair after the route, in the router's session
+-----------------------------------------------
+
+``flow/route_repair.tcl`` is now the flow's ``POST_DETAIL_ROUTE_TCL``.
+It keeps the router's database as ``5_2_route_drt.odb``, extracts the route, repairs slew (15% margin), setup (5 ps margin) and hold (5 ps margin), legalizes only the changed cells, removes the wires of the nets on them and calls the router again in the same session.
+
+.. code-block:: text
+
+   ROUTE REPAIR before: extracted route
+   worst slack max -24.13
+   worst slack min -16.25
+   max slew violations 180
+   [INFO RSZ-0034] Found 34 slew violations.          (24 buffers, 9 resized)
+   [INFO RSZ-0094] Found 13 endpoints with setup violations.    final +5.249
+   [INFO RSZ-0046] Found 66 endpoints with hold violations.     final +5.003, 54 hold buffers
+   [INFO FLW-0931] Route repair: 111 cells new, resized or moved, wires of 186 of 264 nets removed.
+
+In this session the router kept the rest of the route, unlike the new session of run C (841,660 markers over the old wires).
+Still, the new and resized cells sat on wires of their neighbours, and its first pass found 3,488 violations; it took five passes and 50 minutes to reach zero (3,488, 201, 100, 5, 5, 0).
+The rip-up moved neighbouring nets, and the extracted route after it read worse than before the repair:
+
+.. code-block:: text
+
+   ROUTE REPAIR after: extracted route
+   worst slack max -31.97
+   worst slack min -2.33
+   max slew violations 80
+
+The route stage took 2 h 46 min in all with a peak of 31.7 GB.
+So one repair round on the extracted route does not converge at this density; each further round would cost another reroute of this kind.
+The next step is to reach the route with margin, so that little repair is left after it (see the trial below).
+
+A sign-off run limited to timing (``--only slack,clocks,electrical``) on this database read setup -32.0 ps at SS on 11 endpoints, the FTQ read from ``u_ftq.ifu_valid`` through a repair buffer of 89 loads into ``u_ftq.u_output``, hold -2.3 ps at FF on one macro address pin, and slew over 320 ps at 69, 45 and 60 pins at SS, TT and FF.
+Port-register skew and clock slew passed at every corner, so the clock class is closed by the tree changes above.
+
+Threshold swaps on the routed database
+--------------------------------------
+
+An LVT cell and its SLVT twin share the layout of every pin, so a swap between them needs no new route.
+``flow/vt_swap.tcl`` swaps the LVT cells on every path below 3 ps of setup slack to SLVT, then the LVT drivers of nets over the slew limit, then SLVT cells on paths below 2 ps of hold slack to LVT where setup keeps 33 ps.
+The route stage now ends with it, and run D's routed database was taken through the same step as a stage of its own (``flow/route_vt_eco.tcl``), since its route was already done:
+
+.. code-block:: text
+
+   VT SWAP before                     worst slack max -31.97, min -2.33, max slew violations 80
+   VT SWAP setup round 1: 14 endpoints below 3 ps, 94 cells to SLVT
+   VT SWAP slew round 1: 3 drivers to SLVT
+   VT SWAP hold round 1: 1 endpoints below 2 ps, 0 cells to LVT
+   VT SWAP after                      worst slack max +5.83, min -2.33, max slew violations 60
+
+Setup is met.
+The hold miss runs from ``u_config.sweep_row[33]`` through three LVT cells to the address pin of ``u_tage.u_t4_h0``, whose clock comes late over a 70 um wire from its macro buffer, so no swap can slow it.
+Most slew violators are driven by cells that are already SLVT.
+
+Trial: margins at the global route
+----------------------------------
+
+Run D lost 23 ps of setup and 21 ps of hold between the repaired global route and the extracted route.
+A trial reran the global route stage on run D's tree with a setup margin of 25 ps, a hold margin of 20 ps and a slew margin of 20% in ``flow/grt_post.tcl`` (``build/runD_grtm``, 4 threads).
+Setup repair reached +14.6 ps of true slack with 1,239 cells resized and 17 buffers, so a margin of this size is within reach at the global route.
+The hold margin put 11,996 endpoints below 20 ps, far more hold cells than the cell budget allows, and the trial was stopped there.
+The next run carries the setup and slew margins into the global route and keeps the hold margin at 5 ps.
+
+Kit-update ECO on run D, first steps
+------------------------------------
+
+``make eco-edit`` on run D's final database before the threshold swaps (the repair and swaps of the ECO do not depend on them), 3 threads, 7.5 minutes, 3.1 GB:
+
+.. code-block:: text
+
+   ECO TIMING before the ECO: frozen route, updated rules
+   ECO TIMING slow  setup WNS    -72.4 TNS    -1992.0  hold WNS    16.0
+   ECO TIMING fast  setup WNS    263.4 TNS        0.0  hold WNS    -0.2
+   ECO cells swapped 17662, decomposed 3867, added 3205
+   ECO nets touched 43380, wires destroyed 40175
+   ECO wires of untouched nets destroyed 22780
+   ECO TIMING after the swaps: global route, updated layer RC
+   ECO TIMING slow  setup WNS   -104.1 TNS   -12729.1  hold WNS    17.4
+   ECO TIMING fast  setup WNS    273.8 TNS        0.0  hold WNS    -5.9
+   ECO TIMING after repair: global route, updated layer RC
+   ECO TIMING slow  setup WNS     -2.0 TNS       -2.1  hold WNS    17.4
+   ECO TIMING fast  setup WNS    294.4 TNS        0.0  hold WNS     5.1
+   ECO TIMING slew violations 128, capacitance violations 0
+
+The same step on run C's database gave -37.2 ps after repair (run C had -48.4 ps before the ECO).
+Every signal net is routed again, so the ECO's route is a full detailed route of about the frozen route's length.

@@ -85,14 +85,15 @@ It prints `N passed, N failed`.
 | `make trial-cts` | clock tree on the repaired placement without repair, with the gated-branch report |
 | `make check-floorplan`, `make check-fourstate`, `make check-targets`, `make check-stamps` | own checks |
 | `make flow-STAGE` | any stage of OpenROAD-flow-scripts, for example `make flow-cts` |
-| `make route`, `make route-repair` | the detailed route, then the repair stage on its extracted route (not yet part of `make signoff`) |
+| `make route` | the global and detailed route, with repair on the extracted route, the reroute of what it touched and threshold swaps, at 12 threads |
+| `make route-vt-eco` | the threshold swaps alone on a routed database, into `5_2_route_vt.odb` |
 | `make views` | hand-off views of the final database into `build/views` |
 | `make picture` | the layout picture `runs/layout.png` from the newest database |
 | `make maps` | the routing map of the final database and the IR maps of the last sign-off run into `runs/` |
 | `make kit-update`, `make check-kit-update` | the updated kit from the installed one into `build/eco/kit`, and its check |
-| `make eco` | the kit-update ECO on a copy of the final database, into `build/eco` |
+| `make eco` | the kit-update ECO on a copy of the final database, with its views, into `build/eco` |
 | `make eco-signoff` | the grid check, the targets and the sign-off run of the ECO (`signoff/eyre_bpu_eco.toml`) |
-| `make signoff` | the flow to GDS, the views, the whole sign-off run and the own checks, then the ECO and its sign-off |
+| `make signoff` | the flow to GDS, then the views, the whole sign-off run and the own checks beside the ECO, then the ECO's sign-off; every verdict is kept in `build/status` |
 
 Flow stages rerun when the content of their inputs changes, not their file dates.
 Before and after every run of flow stages, `scripts/flow_stamps.py` compares and records a stamp of each stage's inputs: the stage's hook scripts and section of `flow/config.mk`, the RTL, constraints, flow command line and tool versions for synthesis, and the thread count for the detailed route.
