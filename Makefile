@@ -140,11 +140,14 @@ route:
 route-stages:
 	$(call FLOW_STAGES,$(abspath $(FLOW_RESULTS))/5_2_route.odb)
 
-# Threshold swaps alone on a routed database, the last step of the route stage, as a stage of its own
-# for a database routed before that step existed. It writes 5_2_route_vt.odb beside the route.
+# Threshold swaps alone on a routed database (VT_ROUTE in the results folder), the last step of the
+# route stage, as a stage of its own for a database routed before that step existed. It writes
+# 5_2_route_vt.odb beside the route.
 .PHONY: route-vt-eco
+VT_ROUTE ?= 5_2_route.odb
+
 route-vt-eco:
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/route_vt_eco.tcl) RUN_LOG_NAME_STEM=route_vt_eco
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/route_vt_eco.tcl) RUN_LOG_NAME_STEM=route_vt_eco EYRE_VT_ROUTE=$(VT_ROUTE)
 
 # HAND-OFF VIEWS
 # GDS, LEF abstract, netlist, SPEF, SDC by mode and one Liberty timing model per corner, each corner

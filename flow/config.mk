@@ -80,6 +80,7 @@ export EYRE_GRT_SETUP_ITERATIONS = 300
 # router's session, and its reroute of the touched nets is capped in passes. The margins allow for the
 # difference between the flow's extraction and sign-off's.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
+export EYRE_ROUTE_REPAIR = 0
 export EYRE_ROUTE_SETUP_ITERATIONS = 300
 export EYRE_ROUTE_SETUP_MARGIN = 5
 export EYRE_ROUTE_HOLD_MARGIN = 5
@@ -87,7 +88,6 @@ export EYRE_ROUTE_SLEW_MARGIN = 15
 export EYRE_ROUTE_CAP_MARGIN = 10
 export EYRE_REPAIR_ROUTE_ITERATIONS = 30
 export EYRE_VT_SETUP_MARGIN = 3
-export EYRE_VT_HOLD_MARGIN = 2
 export EYRE_VT_ROUNDS = 6
 
 # FINAL REPORT

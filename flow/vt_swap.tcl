@@ -1,7 +1,8 @@
 # THRESHOLD SWAPS ON THE ROUTED DATABASE
 # An LVT cell and its SLVT twin share the layout of every pin and differ only in the implant, so a swap
-# between them needs no new route. The last setup and slew misses are fixed by LVT to SLVT swaps, and
-# the last hold misses by SLVT to LVT swaps where setup allows. Expects the extracted parasitics loaded.
+# between them needs no new route. The last setup and slew misses are fixed by LVT to SLVT swaps.
+# Hold is left alone: SLVT to LVT swaps on hold paths, tried on run D, cost 461 ps of setup elsewhere.
+# Expects the extracted parasitics loaded.
 
 proc vt_twin {master_name from to} {
     if {![string match *_ASAP7_75t_$from $master_name]} {
@@ -25,21 +26,28 @@ proc vt_swappable {inst} {
     return 1
 }
 
-proc vt_swap_path_cells {paths from to min_setup_slack} {
+# The pins are collected first, because a swap or a slack query frees the path objects.
+proc vt_swap_path_cells {paths from to} {
     set block [ord::get_db_block]
-    set swapped 0
+    set pins {}
     foreach path $paths {
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
-            if {[get_property $pin is_port]} continue
-            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-            if {$inst eq "NULL" || ![vt_swappable $inst]} continue
-            set twin [vt_twin [[$inst getMaster] getName] $from $to]
-            if {$twin eq ""} continue
-            if {$min_setup_slack ne "" && [get_property $pin slack_max] < $min_setup_slack} continue
-            replace_cell [get_cells [get_full_name [get_cells -of_objects $pin]]] $twin
-            incr swapped
+            if {![get_property $pin is_port]} {
+                dict set pins [get_full_name $pin] 1
+            }
         }
+    }
+    set swapped 0
+    foreach name [dict keys $pins] {
+        set pin [get_pins $name]
+        set cell [get_cells -of_objects $pin]
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || ![vt_swappable $inst]} continue
+        set twin [vt_twin [[$inst getMaster] getName] $from $to]
+        if {$twin eq ""} continue
+        replace_cell $cell $twin
+        incr swapped
     }
     return $swapped
 }
@@ -60,7 +68,7 @@ proc vt_slew_drivers {} {
     return [dict keys $drivers]
 }
 
-proc vt_swap_repair {setup_margin hold_margin rounds} {
+proc vt_swap_repair {setup_margin rounds} {
     set block [ord::get_db_block]
     set total 0
 
@@ -68,7 +76,7 @@ proc vt_swap_repair {setup_margin hold_margin rounds} {
     for {set round 1} {$round <= $rounds} {incr round} {
         set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 400 -endpoint_path_count 1]
         if {[llength $paths] == 0} break
-        set swapped [vt_swap_path_cells $paths L SL ""]
+        set swapped [vt_swap_path_cells $paths L SL]
         puts "VT SWAP setup round $round: [llength $paths] endpoints below $setup_margin ps, $swapped cells to SLVT"
         incr total $swapped
         if {$swapped == 0} break
@@ -90,15 +98,5 @@ proc vt_swap_repair {setup_margin hold_margin rounds} {
         if {$swapped == 0} break
     }
 
-    # HOLD
-    # Only cells with setup to spare are slowed.
-    for {set round 1} {$round <= $rounds} {incr round} {
-        set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 400 -endpoint_path_count 1]
-        if {[llength $paths] == 0} break
-        set swapped [vt_swap_path_cells $paths SL L [expr {$setup_margin + 30}]]
-        puts "VT SWAP hold round $round: [llength $paths] endpoints below $hold_margin ps, $swapped cells to LVT"
-        incr total $swapped
-        if {$swapped == 0} break
-    }
     utl::info FLW 934 "Threshold swaps on the routed database: $total."
 }

@@ -83,27 +83,39 @@ The route stage took 2 h 46 min in all with a peak of 31.7 GB.
 So one repair round on the extracted route does not converge at this density; each further round would cost another reroute of this kind.
 The next step is to reach the route with margin, so that little repair is left after it (see the trial below).
 
-A sign-off run limited to timing (``--only slack,clocks,electrical``) on this database read setup -32.0 ps at SS on 11 endpoints, the FTQ read from ``u_ftq.ifu_valid`` through a repair buffer of 89 loads into ``u_ftq.u_output``, hold -2.3 ps at FF on one macro address pin, and slew over 320 ps at 69, 45 and 60 pins at SS, TT and FF.
+A sign-off run limited to timing (``--only slack,clocks,electrical``) on the rerouted database read setup -32.0 ps at SS on 11 endpoints, the FTQ read from ``u_ftq.ifu_valid`` through a repair buffer of 89 loads into ``u_ftq.u_output``, hold -2.3 ps at FF on one macro address pin, and slew over 320 ps at 69, 45 and 60 pins at SS, TT and FF.
 Port-register skew and clock slew passed at every corner, so the clock class is closed by the tree changes above.
 
 Threshold swaps on the routed database
 --------------------------------------
 
 An LVT cell and its SLVT twin share the layout of every pin, so a swap between them needs no new route.
-``flow/vt_swap.tcl`` swaps the LVT cells on every path below 3 ps of setup slack to SLVT, then the LVT drivers of nets over the slew limit, then SLVT cells on paths below 2 ps of hold slack to LVT where setup keeps 33 ps.
-The route stage now ends with it, and run D's routed database was taken through the same step as a stage of its own (``flow/route_vt_eco.tcl``), since its route was already done:
+``flow/vt_swap.tcl`` swaps the LVT cells on every path below 3 ps of setup slack to SLVT, then the LVT drivers of nets over the slew limit.
+On the repaired and rerouted database it took setup from -31.97 to +5.83 ps with 94 swaps, and a whole sign-off run of that database followed:
 
 .. code-block:: text
 
-   VT SWAP before                     worst slack max -31.97, min -2.33, max slew violations 80
-   VT SWAP setup round 1: 14 endpoints below 3 ps, 94 cells to SLVT
-   VT SWAP slew round 1: 3 drivers to SLVT
-   VT SWAP hold round 1: 1 endpoints below 2 ps, 0 cells to LVT
-   VT SWAP after                      worst slack max +5.83, min -2.33, max slew violations 60
+   SIGNOFF FAIL eyre_bpu (not signed off): 24 passed; failed: routing, drc, slack; open: lvs, electrical
 
-Setup is met.
-The hold miss runs from ``u_config.sweep_row[33]`` through three LVT cells to the address pin of ``u_tage.u_t4_h0``, whose clock comes late over a 70 um wire from its macro buffer, so no swap can slow it.
-Most slew violators are driven by cells that are already SLVT.
+Setup passed (the slack group failed only on its pending row, which no miss was left under), and so did port-register skew (30.3 ps against 55.6) and clock slew at TT (37.2 ps against 60).
+Routing and DRC failed by the thousand (M2 minimum area 21,456, V1 enclosure by M2 23,068, corner spacing on M2 to M4), and LVS found six 3 nm M2 stubs missing from the GDS.
+The sign-off note gave the cause: ``extract_parasitics`` removes the router's patches from the database it runs on.
+The repair hook had extracted in the router's session, so the database it wrote had none (0 patches in the first 5,000 nets, against 8,479 in the router's own ``5_2_route_drt.odb``).
+The same loss explains the reroute's 3,488 markers and 50 minutes: the router was restoring patches all over the block.
+
+The extraction now runs in a session of its own on a written copy of the route (``flow/extract_route.tcl``), so the patches stay.
+The repair and reroute after the route are switched off (``EYRE_ROUTE_REPAIR = 0``) until they are tried again without the loss, and the route stage ends with the threshold swaps on the router's own route.
+Run D's final database was made that way from ``5_2_route_drt.odb`` (``make route-vt-eco VT_ROUTE=5_2_route_drt.odb``):
+
+.. code-block:: text
+
+   VT SWAP before                     worst slack max -24.13, min -16.25, max slew violations 180
+   VT SWAP setup round 1: 15 endpoints below 3 ps, 79 cells to SLVT
+   VT SWAP slew round 1: 4 drivers to SLVT
+   VT SWAP after                      worst slack max +5.68, min -16.25, max slew violations 157
+
+Swapping SLVT cells on hold paths back to LVT, where setup seemed to allow it, was tried on the same database and cost 461 ps of setup elsewhere, so the swaps leave hold alone.
+Hold stays where the router left it, and most slew violators are driven by cells that are already SLVT.
 
 Trial: margins at the global route
 ----------------------------------
