@@ -131,7 +131,7 @@ There is no generated or divided clock.
 
 Port budgets count from the mean clock arrival at the block's registers, not from the ``clk`` pin.
 The chip's tree must therefore balance the neighbours' registers against the block's mean register arrival, which is the ``clk`` pin arrival plus the block's insertion delay.
-The insertion delay is measured after clock tree synthesis, recorded in runs/ and carried in the Liberty timing model.
+The insertion delay is carried in the Liberty timing model; sign-off of run D read a mean clock latency of 340 ps at the registers.
 The block keeps the registers on port paths within 55 ps (5% of the period) of its mean arrival at all corners, and the chip's skew to the neighbours comes on top of that.
 
 Reset
@@ -187,9 +187,9 @@ Inside, the straps feed M5 and M6 straps over the core and over the macros' M4 s
      - 119 to 139 mW
 
 The macro figures are the specification's and are what the block's IR analysis uses.
-On run C of commit 4817f82 the sign-off power analysis at TT on the workload test read 149.9 mW, of which 132.1 mW are the macros (their Liberty views and the figures above, so an estimate) and 17.8 mW the standard cells (4.0 mW clock, 4.1 mW sequential, 9.7 mW combinational).
+On run D the sign-off power analysis at TT on the workload test read 150.0 mW, most of it the macros' stated power (their Liberty views and the figures above, so an estimate); run C read the same, with 17.8 mW in the standard cells.
 Activity comes from a simulation without cell delays, so glitch power is left out.
-The static drop of that run is 2.52% on VDD and 2.33% on VSS, worst at the FTQ meta macros, an estimate for the same reason.
+The static drop of run D is 2.52% on VDD and 2.33% on VSS, worst at the FTQ meta macros, an estimate for the same reason.
 
 The block is signed off with a static drop of at most 3% of the supply per rail, measured from its M8 and M9 pins.
 Static drops add between levels, so the chip's drop down to these pins comes on top of the block's.
@@ -273,3 +273,4 @@ Known limits
 
 * The macros' Liberty views are typical-only. Their instances carry a 10% derate, and figures that depend on them (macro paths, macro power and the IR drop around the macros) are estimates.
 * Figures that the core computes from the LEF abstract and the Liberty model are estimates. Flat timing with the block's netlist and SPEF is the reference.
+* The block is not signed off. The misses that remain are listed with their figures in the repository's pending list (``signoff/pending``), and the views of the kit-update ECO are not yet written.

@@ -149,3 +149,47 @@ Kit-update ECO on run D, first steps
 
 The same step on run C's database gave -37.2 ps after repair (run C had -48.4 ps before the ECO).
 Every signal net is routed again, so the ECO's route is a full detailed route of about the frozen route's length.
+
+``make eco-route`` then started on that edit at 8 threads, beside the other runs.
+The router's first pass took 34 minutes and left 23,229 violations (the frozen route's first pass: 22,461) with 541,551 um of wire, so the ECO's route is a full route of about the frozen route's length and time, about 1 h 45 min at 12 threads.
+It was stopped in its second pass to free the cores for the final sign-off run, so the ECO has no routed database, sign-off run or views yet.
+
+Whole sign-off run of the final database
+----------------------------------------
+
+``signoff run signoff/eyre_bpu.toml --record -j 10`` on run D's final database (the router's route with the threshold swaps; flow of commit c9cedb6), with ``signoff/pending`` as it stood for the rerouted database:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed (0 violations in 83 of 414 windows; markers of stock-block classes not judged)
+   PASS  lvs          its own items; failed only on the pending row of the rerouted database's GDS stubs, which no miss was left under
+   PASS  clocks       10 of 10 items passed (port-register skew 30.3 ps, clock slew at TT 37.1 ps)
+   PASS  gatesim, equiv, bench, coverage, mutants, power (150.0 mW), ir (2.52%), goals and the rest
+   FAIL  slack        30 of 36 items passed: hold at SS and TT had no pending row yet; hold at FF open
+   OPEN  electrical   7 of 13 items passed: slew
+   SIGNOFF FAIL eyre_bpu (not signed off): 26 passed; failed: lvs, slack; open: electrical; not applicable: frozen, antenna, rebuilt, levels, record
+
+The pending rows were then rewritten for this database (the stale LVS row out, hold at SS and TT in), and ``signoff run --only slack,lvs,electrical`` read:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed
+   OPEN  electrical   7 of 13 items passed
+   OPEN  slack        30 of 36 items passed
+
+==================== ==========================================================================================
+check                run D, final
+==================== ==========================================================================================
+setup                met at SS, TT and FF in both modes (-24.1 ps on the router's route before the swaps)
+hold                 -9.3 ps at SS (be_resolve[20] to resolve[20]), -8.1 ps at TT and -11.6 ps at FF on scan inputs
+clocks               port-register skew 30.3 ps and clock slew at TT 37.1 ps pass (run C: 86.7 and 148.7 ps)
+electrical           slew over 320 ps at 129, 117 and 143 pins, worst 434 ps at FF on an FTQ select-tree index net
+routing, DRC, LVS    routing, DRC (0 violations) and LVS pass
+cells                62,501 (13,201 flops, 3,355 clock tree, 1,056 hold delay, 255 repair, 44,634 logic, gates, port buffers)
+own checks           SCAN PASS 519 bits through 8 chains; FOURSTATE PASS; check-targets: SLVT 7.3%, placed cells FAIL
+==================== ==========================================================================================
+
+Not done in this run: hold and slew repair after the route without losing the router's patches, the ECO's route and sign-off, and release 1.0.
+
+``make maps`` and ``make picture`` on the final database wrote ``routing_map.png``, ``ir_vdd.png``, ``ir_vss.png`` and ``layout.png``; the static drop is worst at the FTQ meta macros, as in run C.

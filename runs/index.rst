@@ -126,3 +126,39 @@ The layout picture ``layout.png`` is written by ``make picture`` from the newest
      - 0 at global route
      - 0 router violations, DRC and LVS clean
      - 62,898, 56.9%
+   * - `run D, repair and reroute after the route <10-run-d.rst>`_
+     - 4817f82, 41d08a8
+     - GDS; whole sign-off run
+     - +5.8 at SS (flow, after threshold swaps); -32.0 before them (sign-off)
+     - 0 after threshold swaps
+     - -2.3 ps at FF (sign-off)
+     - 0 at global route
+     - 0 router violations, but the router's patches were lost: 21,456 M2 minimum-area markers at sign-off
+     - 62,579, 56.9%
+   * - `run D, final: threshold swaps on the router's route <10-run-d.rst>`_
+     - 4817f82, c9cedb6
+     - GDS; whole sign-off run
+     - met at SS, TT and FF (sign-off); -24.1 before the threshold swaps
+     - 0
+     - -9.3, -8.1 and -11.6 ps at SS, TT and FF (sign-off)
+     - 0 at global route
+     - 0 router violations; routing, DRC and LVS pass at sign-off
+     - 62,501, 56.8%
+   * - `margins at the global route, trial <10-run-d.rst>`_
+     - 4817f82, c9cedb6 with margins of 25 ps (setup), 20 ps (hold) and 20% (slew) in grt_post.tcl
+     - global route repair, stopped in hold repair
+     - +14.6 on global-route parasitics
+     - 0
+     - 11,996 endpoints below the 20 ps margin
+     - not measured
+     - not routed
+     - not counted
+   * - `kit-update ECO, edit step on run C and run D <10-run-d.rst>`_
+     - 4817f82, 6da8b41 (run C) and 4013c39 (run D), the same edit script
+     - global route under the updated RC, after repair
+     - -37.2 (run C), -2.0 (run D), on global-route parasitics
+     - -206.7 (run C), -2.1 (run D)
+     - +5.4 (run C), +5.1 (run D) at the fast corner
+     - not reported
+     - not routed
+     - 21,529 banned instances replaced in run D's database, 3,205 cells added

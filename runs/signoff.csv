@@ -5,16 +5,16 @@ eyre_bpu,bench_override_penalty_s4,3
 eyre_bpu,bench_redirect_latency,5
 eyre_bpu,bench_targets,550
 eyre_bpu,bench_updates,3
-eyre_bpu,cell_area_um2,9363.61
+eyre_bpu,cell_area_um2,9354.97
 eyre_bpu,core_area_um2,36691.9
 eyre_bpu,die_area_um2,38379.2
 eyre_bpu,excepted_endpoints,0
 eyre_bpu,exceptions,1
 eyre_bpu,fetch_rate,1
-eyre_bpu,hold_slack_ns,-0.002334
+eyre_bpu,hold_slack_ns,-0.011631
 eyre_bpu,period_ns,1.111
-eyre_bpu,power_mw,149.929
-eyre_bpu,setup_slack_ns,0.00583
+eyre_bpu,power_mw,149.958
+eyre_bpu,setup_slack_ns,0.005682
 eyre_bpu,synth_cells,56907
 eyre_bpu,timed_endpoints,56012
-eyre_bpu,wire_length_um,533880
+eyre_bpu,wire_length_um,533911

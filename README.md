@@ -5,61 +5,65 @@ It predicts one fetch block of up to 32 bytes per cycle with a 24-entry first-le
 It is hardened flat on ASAP7 at 900 MHz with 17 SRAM macros.
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and their behaviour in [doc/interface.rst](doc/interface.rst), and what chip integration receives in [doc/integration.rst](doc/integration.rst).
 
-![Final database of run C (commit 4817f82): macros grey, flops blue, clock tree red, clock gates orange, hold delay cells green, other logic light grey; the FTQ entries stand as rows in the west strip](runs/layout.png)
+![Final database of run D (commit c9cedb6): macros grey, flops blue, clock tree red, clock gates orange, hold delay cells green, other logic light grey; the FTQ entries stand as rows in the west strip](runs/layout.png)
 
-The design is **not signed off**.
-Run C of commit 4817f82 was placed, clock-tree synthesized and routed to zero router violations, and its whole `signoff run` passes routing, DRC, LVS, IR drop, power, placement, equivalence, crossings and the function checks on RTL ([runs/09-ftq-array.rst](runs/09-ftq-array.rst)).
-A second whole run on the same database, after a bench fix (commit 45ab1ca), ends in SIGNOFF OPEN: 26 checks pass, and the three open classes stand in [signoff/pending](signoff/pending) with their figures and traced causes: setup (-48.4 ps at SS) and hold (-9.8 ps at FF) with no repair after the route, clock slew and port-register skew on tree leaves that also carry a macro clock pin, and signal slew on the FTQ read-index nets.
+The design is **not signed off**, and release 1.0 is not made.
+Run D of the frozen RTL (commit 4817f82) with the flow of commit c9cedb6 was placed, clock-tree synthesized, routed to zero router violations and taken through the threshold swaps that end the route stage.
+Its whole `signoff run` ends in SIGNOFF FAIL: 26 checks pass, among them routing, DRC, LVS's own items, clocks, gate-level simulation, IR drop and power; slack and LVS failed on pending rows that were stale or missing for this database, and electrical is open. With the rows rewritten, `signoff run --only slack,lvs,electrical` reads LVS PASS, slack OPEN (hold) and electrical OPEN (slew) ([runs/10-run-d.rst](runs/10-run-d.rst)).
+The misses left stand in [signoff/pending](signoff/pending) with their figures and causes.
 
 ## Targets and results
 
-Layout and sign-off figures come from run C of commit 4817f82 (RTL frozen at that commit, [runs/09-ftq-array.rst](runs/09-ftq-array.rst)), timed by `signoff` at SS, TT and FF with 5% OCV, 35 ps of setup and 8 ps of hold uncertainty; run B of commit 67ce04c is the earlier pass ([runs/08-routed-pass.rst](runs/08-routed-pass.rst)).
+Layout and sign-off figures come from run D ([runs/10-run-d.rst](runs/10-run-d.rst)): RTL of commit 4817f82, flow of commit c9cedb6, timed by `signoff` at SS, TT and FF with 5% OCV, 35 ps of setup and 8 ps of hold uncertainty.
+Run C of commit 4817f82 is the pass before ([runs/09-ftq-array.rst](runs/09-ftq-array.rst)).
 Timing, power and IR figures rest on the macros' typical-only views (derated by 10%) and are estimates in that respect.
-Bench, coverage, mutant and gate-level figures come from the second sign-off run and from CI.
-CI on a clean clone of commit 1f60aeb passed 8 of 8 steps in 22 minutes at 6 threads, beside other runs; the later commits touch only the README and runs/.
+The kit-update ECO has not been through a sign-off run; its figures below come from its edit step on run D's database.
+CI on a clean clone of commit 4013c39 passed 9 of 9 steps in about 23 minutes at 3 flow threads, beside other runs; later commits change the flow's route stage and documents, which CI does not run, and the Makefile.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| setup at SS, 1111 ps | no negative slack at sign-off | -48.4 ps, 28 of 27,860 endpoints (FTQ read into the output register); +1.6 ps placed, +2.7 ps after the tree, -26.3 ps at global route | sign-off, run C |
-| hold at SS, TT and FF | no negative slack | -7.1, -5.7 and -9.8 ps on 2 to 8 scan inputs | sign-off, run C |
-| port-register skew | 5% of the period (55.6 ps) | 86.7 ps at SS on 3 of 323 port registers (run B: 111.9 ps on 23 of 1,616) | sign-off, run C |
-| clock slew at TT | 60 ps | 148.7 ps at 58 of 13,201 clock pins | sign-off, run C |
-| signal slew, capacitance | Liberty limits | slew: 86 pins over 320 ps at SS; capacitance met | sign-off, run C |
+| setup at SS, 1111 ps | no negative slack at sign-off | met at every corner and mode; -24.1 ps on the router's extracted route before the threshold swaps (run C: -48.4 ps) | sign-off, run D |
+| hold at SS, TT and FF | no negative slack | -9.3, -8.1 and -11.6 ps at 2, 2 and 9 endpoints (a port register and scan inputs); no hold repair after the route | sign-off, run D |
+| port-register skew | 5% of the period (55.6 ps) | 30.3 ps (run C: 86.7 ps) | sign-off, run D |
+| clock slew at TT | 60 ps | 37.1 ps (run C: 148.7 ps) | sign-off, run D |
+| signal slew, capacitance | Liberty limits | slew: 129, 117 and 143 pins over 320 ps at SS, TT and FF, worst 434 ps on an FTQ select-tree index net; capacitance met | sign-off, run D |
+| routing, DRC, LVS | clean; no DRC class beyond a stock block's | 0 router violations; routing, DRC (0 violations in the windows the deck ran on) and LVS pass | sign-off, run D |
+| SLVT share | 35% at most | 7.3% (6.1% placed) | `make check-targets`, run D |
 | fetch rate, targets / (cycles - 2 x updates) | 0.99 or more | 1.00 (550 targets, 556 cycles, 3 updates) | bench, test=workload |
 | redirect latency, launch to capture | 5 cycles or fewer | 5 | bench, every accepted redirect |
 | override penalty, s3 and s4 | 2 and 3 cycles | 2 and 3 | bench, test=overrides |
 | die area | 37,600 to 38,400 um2 | 38,379 um2 (222.102 x 172.8 um) | sign-off goals |
-| starting utilization | 53% | 53.2% by `make check-targets`; the floorplan's own count gives 54.1% | `make check-targets`, run C |
+| starting utilization | 53% | 53.2% by `make check-targets`; the floorplan's own count gives 54.1% | `make check-targets` |
 | aspect ratio, east-west over north-south | 1.3 | 1.293 | `make check-targets` |
-| placed cells | about 50,000 | 58,166 placed, 62,898 final (misses 50,000 +-10%; the FTQ select tree adds about 8,200) | run C |
+| placed cells | about 50,000 | 58,166 placed, 62,501 final (misses 50,000 +-10%; the FTQ select tree adds about 8,200; the specification's estimate by class is corrected to about 62,500) | run D |
 | uBTB entries | 24 to 40 | 24 | RTL parameter |
-| SLVT share | 35% at most | 6.1% placed | `make check-targets`, run C |
 | signal layers | M1 to M7 | M2 to M7 | sign-off routing |
-| routing, DRC, LVS | clean; no DRC class beyond a stock block's | 0 router violations, 0 shorts, 0 opens; the DRC deck (258 rules) finds no class beyond a stock block's; LVS clean | sign-off, run C |
-| scan chains | 8 | 8 chains of 1,650 flops each (13,201 in all) | `make check-scan` |
-| static IR drop per rail | 3% | 2.52% on VDD (17.6 mV), 2.33% on VSS, at the FTQ meta macros | sign-off, run C |
-| power at TT on the workload | | 149.9 mW, most of it the macros' stated power | sign-off, run C |
+| scan chains | 8 | 8 chains, seven of 1,650 flops and one of 1,651; shift simulation passes on the final netlist | `make check-scan`, run D |
+| static IR drop per rail | 3% | 2.52% on VDD (17.6 mV), 2.33% on VSS, at the FTQ meta macros | sign-off, run D |
+| power at TT on the workload | | 150.0 mW, most of it the macros' stated power | sign-off, run D |
 | antennas | clean | the kit has no antenna rules | sign-off |
-| instances the kit update will ban | reported | 21,549 placed in run C | `make check-targets` |
 | RTL coverage, lines and branches | 90% | 100% and 100% | sign-off |
 | mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 (also with draws 2 and 3) | sign-off |
+| kit update: banned instances | none after the ECO | 21,529 in run D's rerouted database (17,662 swapped and 3,867 decomposed by the ECO's edit step), which left setup at -2.0 ps on global-route parasitics under the updated RC | `make eco-edit`, run D |
 
 ## Status
 
 Closed:
 - Specification, interface, review table (R1 to R18), reference model and the self-checking testbench (12 runs; resets of 1 to 8 cycles in mid-traffic with accesses in cycles 0 to 2 after each).
 - RTL frozen at commit 4817f82, with the four changes that run B's reports called for and one that the layout needed: uBTB at 24 entries, the training compare moved to stage A, `rst_n` registered once with the valid outputs gated by that register (port registers fell from 1,616 to 323), the outline as fixed figures, and the FTQ read through a select tree by index bit.
-- The FTQ entries stand as rows of bit columns in the west strip (`flow/ftq_place.tcl`). Global routing usage in the FTQ fell from a peak of 1.05 to 0.83 of a layer's tracks, wire from 788,213 to 654,493 um, scan links from 115,609 to 44,631 um, and hold delay cells after the tree from 2,001 to 1,431.
-- Detailed routing converges: eight passes, 1 h 47 min at 12 threads, 0 violations. Routing, DRC and LVS pass at sign-off.
-- Scan outputs get a port buffer after stitching. Views (GDS, LEF, netlist, SPEF, SDC per mode, Liberty per corner) are written from the routed database.
-- Own checks: four-state simulation, scan shift simulation, floorplan and scan targets, placement checks, the targets that `signoff` does not measure, the router's marker map by region (`scripts/drc_map.py`) and the routing map from the global router's guides.
+- The FTQ entries stand as rows of bit columns in the west strip (`flow/ftq_place.tcl`).
+- Clock tree: every macro clock pin has a buffer of its own on a leaf that clocks registers, stray sinks join a nearer leaf and leaf buffers sit at their sinks. Port-register skew (30.3 ps against 55.6) and clock slew at TT (37.1 ps against 60) pass at sign-off; run C missed both.
+- Detailed routing converges in eight passes, 1 h 47 min at 12 threads.
+- Setup at SS is met after the route by threshold swaps that need no new route (`flow/vt_swap.tcl`).
+- Flow stages rerun when the content of their inputs changes (`scripts/flow_stamps.py`, tested in CI with a planted fault).
+- `make signoff` runs the flow, the frozen level's views, sign-off run and own checks beside the ECO, then the ECO's sign-off, and judges every verdict at the end.
+- Own checks: four-state simulation, scan shift simulation on the final netlist, floorplan and scan targets, placement checks, the targets that `signoff` does not measure, the kit update's generated files, the frozen grid and macros, the router's marker map and the routing map.
 
 Open:
-- No repair runs after the route. The route repair stage (`make route-repair`: extraction, repair of slew, setup and hold, reroute of the touched nets) repaired run C's setup to +0.18 ps and hold to +3.0 ps on extracted parasitics, but its reroute of 102 nets turned into a reroute of every net and was stopped ([runs/09-ftq-array.rst](runs/09-ftq-array.rst)); the repair must run in the router's own session next.
-- Clock slew and port-register skew on the tree leaves to which the post-tree hook added a macro clock pin. The hook now gives each macro pin a buffer of its own; at the tree this cut the clock pins over 60 ps at TT from 37 to 20 (worst 135.6 to 76.3 ps, now on a gated branch), but it has not been through a routed run.
-- Slew on the select tree's index nets, which placement repaired on estimated wires without margin.
-- 62,898 placed cells against the 50,000 +-10% target of `make check-targets`.
-- The kit-update ECO has its scripts but has not run on run C's database.
+- Hold at SS, TT and FF (-9.3, -8.1 and -11.6 ps) and signal slew (up to 434 ps on the FTQ select tree's index nets): nothing repairs them after the route. Run D's repair and reroute in the router's session met both on its estimate, but its in-session extraction removed the router's patches, so the reroute took 50 minutes and the database failed routing and DRC at sign-off. The extraction now runs in a session of its own; the repair and reroute are switched off (`EYRE_ROUTE_REPAIR = 0`) until they are run again without that loss.
+- 62,501 placed cells against the 50,000 +-10% target of `make check-targets`; the specification's estimate by class is corrected to about 62,500 for the frozen RTL.
+- The kit-update ECO: its edit step ran on run D's database (setup -2.0 ps on global-route parasitics under the updated RC); its route was stopped in its second pass (23,229 violations after the first pass, 34 minutes at 8 threads), so it has no routed database, sign-off run or views yet.
+- Release 1.0 is not made. A `make signoff` from a clean checkout takes about six hours, of which the frozen route (about 1 h 50 min) and the ECO's route (about as long) are most.
 
 ## Tools
 
