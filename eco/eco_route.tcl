@@ -48,6 +48,13 @@ for {set round 2} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   step_done extraction_$round
 }
 
+# THRESHOLD SWAPS
+# As at the end of the frozen flow's route stage: LVT to SLVT swaps need no new route.
+source $::env(EYRE_FLOW_DIR)/vt_swap.tcl
+vt_swap_repair $::env(EYRE_VT_SETUP_MARGIN) $::env(EYRE_VT_ROUNDS)
+report_state "after threshold swaps: extracted, updated rules"
+step_done threshold_swaps
+
 # COUNTS AGAINST THE START
 set start_db [odb::dbDatabase_create]
 odb::read_db $start_db $::env(ECO_START_ODB)

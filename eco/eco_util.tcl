@@ -86,9 +86,15 @@ proc destroy_touched_wires {block reference} {
   puts "ECO nets touched [dict size $nets], wires destroyed $destroyed"
 }
 
+# Extraction in a session of its own, as in the frozen flow's route stage: extract_parasitics removes
+# the router's patches from the database it works on, and a database written after it fails the
+# minimum-area rules.
 proc extract {rules spef} {
-  extract_parasitics -ext_model_file $rules
-  write_spef $spef
+  set odb [file rootname $spef]_extract.odb
+  write_db $odb
+  exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef RCX_RULES=$rules \
+    openroad -exit -no_init -threads $::env(NUM_CORES) $::env(EYRE_FLOW_DIR)/extract_route.tcl >@ stdout 2>@ stderr
+  file delete $odb
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
