@@ -11,8 +11,15 @@ step_done load
 # changes from a global route in this session.
 route_globally $::env(REPORTS_DIR)/eco_congestion_route.rpt
 estimate_parasitics -global_routing
-report_state "before the detailed route: global route, updated layer RC"
+report_state "new global route, updated layer RC"
 step_done global_route
+
+# REPAIR ON THE NEW GLOBAL ROUTE
+# The frozen flow's repair after its global route, with its margins for what the detailed route adds.
+# The edit step repaired on a global route of its own, and this new one came out 29.6 ps worse on run D.
+source $::env(EYRE_FLOW_DIR)/grt_post.tcl
+report_state "before the detailed route: global route, updated layer RC"
+step_done global_route_repair
 route 1
 step_done detailed_route
 

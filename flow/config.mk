@@ -74,13 +74,16 @@ export EYRE_UPPER_ADJUSTMENT = 0.2
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
 export EYRE_GRT_SETUP_ITERATIONS = 300
+export EYRE_GRT_SETUP_MARGIN = 25
+export EYRE_GRT_SLEW_MARGIN = 20
+export EYRE_GRT_CAP_MARGIN = 10
 
 # DETAILED ROUTE
 # The route runs to the router's own limit of passes. Repair on the extracted route follows in the
 # router's session, and its reroute of the touched nets is capped in passes. The margins allow for the
 # difference between the flow's extraction and sign-off's.
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
-export EYRE_ROUTE_REPAIR = 0
+export EYRE_ROUTE_REPAIR = 1
 export EYRE_ROUTE_SETUP_ITERATIONS = 300
 export EYRE_ROUTE_SETUP_MARGIN = 5
 export EYRE_ROUTE_HOLD_MARGIN = 5

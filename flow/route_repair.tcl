@@ -39,8 +39,9 @@ route_repair_extract
 route_repair_state "before: extracted route"
 
 # REPAIR AND REROUTE
-# Off in run D's final route: with the extraction in the router's session (since moved out), the
-# router's patches were lost, and the reroute after the repair took 50 minutes and lost setup again.
+# Off in run D's final route: with the extraction then in the router's session, the router's patches
+# were lost, and the reroute after the repair took 50 minutes and lost setup again. On again from run E,
+# with the extraction in a session of its own.
 if {$::env(EYRE_ROUTE_REPAIR)} {
     # CELLS BEFORE REPAIR
     set ::route_repair_before [dict create]
