@@ -32,9 +32,14 @@ proc route_repair_state {label} {
 }
 
 # PARASITICS OF THE ROUTE
+# The placement estimate comes first, only so that repair has an estimate for the nets that it changes:
+# without one it took them at the wire-load model (run E: slew met on the 16 nets it repaired by that
+# estimate, and 68 pins still over the limit once rerouted). The extraction then replaces it on every
+# net.
 set ::clock_tree_built 1
 read_sdc $::env(EYRE_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 route_repair_extract
 route_repair_state "before: extracted route"
 
@@ -53,7 +58,7 @@ if {$::env(EYRE_ROUTE_REPAIR)} {
     # REPAIR
     # Slew and capacitance first, with margin, since the select tree's index nets came out of the route
     # above the slew limit (run C); then setup, then hold without breaking setup. Nets that the repair
-    # changes are estimated from the global route; all others keep the extraction.
+    # changes are estimated from their placement; all others keep the extraction.
     unset_dont_use [get_lib_cells HB*]
     global_route -start_incremental
     repair_design -slew_margin $::env(EYRE_ROUTE_SLEW_MARGIN) -cap_margin $::env(EYRE_ROUTE_CAP_MARGIN) -verbose

@@ -162,3 +162,21 @@ The layout picture ``layout.png`` is written by ``make picture`` from the newest
      - not reported
      - not routed
      - 21,529 banned instances replaced in run D's database, 3,205 cells added
+   * - `run E: margins at the global route, repair on the extracted route <11-run-e.rst>`_
+     - 4817f82, 138c7d9
+     - GDS; whole sign-off run
+     - +8.4 at SS (sign-off); +13.9 at global route, +8.2 on the router's route
+     - 0
+     - met: +14.8, +11.3 and +5.0 ps at SS, TT and FF (sign-off)
+     - 0 at global route
+     - 0 router violations; routing, DRC and LVS pass at sign-off
+     - 62,616, 56.8%
+   * - `fanout limit of 64 after placement, trial <11-run-e.rst>`_
+     - 4817f82, 138c7d9 with set_max_fanout 64 before the placement repair
+     - global route repair
+     - -4.30 on global-route parasitics
+     - not reported
+     - +4.78 ps on global-route parasitics
+     - 0
+     - not routed
+     - not counted (859 placement repair buffers against 221)

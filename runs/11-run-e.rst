@@ -1,0 +1,148 @@
+Run E: margins at the global route, repair on the extracted route
+================================================================
+
+Run E keeps run D's netlist, placement and clock tree (RTL frozen at commit 4817f82) and changes the two stages after the tree (flow of commit 138c7d9).
+Synthesis, floorplan, placement and clock tree results were taken over from run D, whose inputs are unchanged; the stamps reran the global route and everything after it.
+
+Global route
+------------
+
+``flow/grt_post.tcl`` now repairs with margins for what the detailed route adds: 25 ps of setup, 20% of slew and 10% of capacitance (``EYRE_GRT_*`` in ``flow/config.mk``); hold keeps its 5 ps margin.
+The margins are those of run D's trial (`Run D <10-run-d.rst>`_), where a 20 ps hold margin put 11,996 endpoints below it.
+3 threads, 22 minutes, 2.7 GB:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 39 slew violations.
+   [INFO RSZ-0038] Inserted 48 buffers in 28 nets.
+   [INFO RSZ-0094] Found 928 endpoints with setup violations.
+   [INFO RSZ-0040] Inserted 17 buffers.
+   [INFO RSZ-0051] Resized 1239 instances: 88 up, 0 up match, 0 down, 1151 VT
+   [INFO RSZ-0046] Found 29 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 25 hold buffers.
+   worst slack max 13.91
+   worst slack min 5.07
+
+.. code-block:: text
+
+                    run D                          run E
+   wire             653,644 um, 0 overflow         653,644 um, 0 overflow (before repair)
+   setup            -0.99 ps                       +13.91 ps
+   hold             +5.05 ps                       +5.07 ps
+
+Detailed route
+--------------
+
+``make route FLOW_BUILD=build/runE`` at 12 threads: the router converged in eight passes in 1 h 35 min, much as in run D.
+
+.. code-block:: text
+
+   pass         0       1      2      3   4   5   6   7
+   run D        22,461  3,672  3,011  95  8   7   7   0
+   run E        22,504  3,950  3,176  67  6   5   5   0
+
+Wire came to 533,736 um with 715,521 vias.
+
+Repair on the extracted route
+-----------------------------
+
+With the extraction in a session of its own (run D), the repair and reroute in the router's session are on again (``EYRE_ROUTE_REPAIR = 1``).
+The setup margin at the global route held through the route: the router's own route read +8.22 ps, against -24.13 ps in run D.
+
+.. code-block:: text
+
+   ROUTE REPAIR before: extracted route
+   worst slack max 8.22
+   worst slack min -15.74
+   max slew violations 66, max capacitance violations 0
+   [INFO RSZ-0034] Found 19 slew violations.        (10 buffers in 16 nets, 3 resized)
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0046] Found 72 endpoints with hold violations.    final +5.024, 63 hold buffers
+   [INFO FLW-0932] Route repair: 0 delay cells on 0 hold endpoints left by repair.
+   [INFO FLW-0931] Route repair: 76 cells new, resized or moved, wires of 82 of 155 nets removed.
+
+The router kept its patches this time.
+Its reroute still visits the whole block in each of its first two passes (18.6 and about 20 minutes), and it converged in four passes (1,631, 79, 22, 0), 41.9 minutes in all; run D's reroute, which had lost the patches, needed 3,488 markers and five passes.
+
+.. code-block:: text
+
+   ROUTE REPAIR after: extracted route
+   worst slack max 8.38
+   worst slack min 5.01
+   max slew violations 68, max capacitance violations 0
+   VT SWAP slew round 1: 2 drivers to SLVT
+   ROUTE REPAIR after threshold swaps
+   worst slack max 8.38
+   worst slack min 5.01
+   max slew violations 61, max capacitance violations 0
+
+The route stage took 2 h 27 min in all, with a peak of 33.2 GB.
+
+Slew left after the route
+-------------------------
+
+Every one of the 61 pins left over the limit is a scan-enable pin on one net, ``net16350``: 96 loads in the pipeline stages, the configuration registers and the training update state, driven by the repeater ``wire16351`` (BUFx24, SLVT), at up to 363 ps at the fast corner.
+The FTQ select tree's index nets, run D's worst, are gone from the list: the slew margin at the global route split them.
+
+The repair after the route did not split this net, for two reasons found on run E's final database in a session of its own (``build/runE_trial_repair_est.out``):
+
+- The repair had no estimate for the nets it changes and took them at the wire-load model (``EST-0027``), so the nets it did buffer were judged met.
+  With ``estimate_parasitics -placement`` before the extraction is read, the extraction alone still decides every other net (the same setup, hold and slew figures as the extraction alone), and the changed nets get a placement estimate.
+- Even so, ``repair_design`` left ``net16350`` alone (11 violations found elsewhere, 4 buffers in 10 nets, 61 pins still over the limit).
+  Why was not found; the slew at the far loads builds up along the wire of a 96-load net that spans three units.
+
+So the fanout of such nets has to be limited before the route.
+At the global route of run E, 253 signal nets had more than 64 loads and 21 more than 96.
+
+The placement estimate is now read before the extraction in ``flow/route_repair.tcl``, so that the next route's repair judges the nets it changes by their wire.
+It was run on run E's final database only, in the trial above, and not yet in a route stage.
+
+Trial: fanout limit after placement
+-----------------------------------
+
+A hook before the placement repair (``PRE_RESIZE_TCL``) set ``set_max_fanout 64`` on the design for that session only, without writing it into the constraints.
+The trial reran placement, clock tree and global route from run E's floorplan (``build/runF``, 3 threads, beside the ECO's route):
+
+.. code-block:: text
+
+                                  run E                          fanout limit 64
+   placement repair               221 buffers in 17 nets         859 buffers in 123 nets (107 fanout violations)
+   clock tree hold buffers        108                            141
+   global route wire              653,644 um                     660,906 um
+   global route repair            48 buffers in 28 nets (slew)   113 buffers in 60 nets (slew)
+   setup, hold after repair       +13.91 ps, +5.07 ps            -4.30 ps, +4.78 ps
+   nets over 64 loads             253                            27 (up to 95)
+
+The limit did not hold through the later repairs (27 nets over 64 loads at the global route), it cost 18 ps of setup at the global route against a margin of 25 ps, and its effect on slew can only be seen after a route.
+It was not taken into the flow; the release runs the flow of run E with the placement estimate in the route repair.
+
+Whole sign-off run of the final database
+----------------------------------------
+
+``make signoff-frozen`` on run E's final database (views, then ``signoff run signoff/eyre_bpu.toml -j 2``, four-state simulation, scan shift and targets), beside the ECO's route; the sign-off run took 83 minutes:
+
+.. code-block:: text
+
+   PASS  routing, drc (0 violations), lvs, clocks, gatesim, equiv, bench, coverage, mutants, power, ir and the rest
+   OPEN  electrical   7 of 13 items passed: slew
+   FAIL  slack        36 of 42 items passed: the six hold rows of run D had nothing left under them
+   SIGNOFF FAIL eyre_bpu (not signed off): 28 passed; failed: slack; open: electrical; not applicable: frozen, antenna, rebuilt, levels
+   FOURSTATE PASS
+   SCAN PASS
+   placed cells 62616 against 50,000 +-10%  FAIL  (starting utilization 53.2%, SLVT 8.2%, banned by the kit update 21,518)
+
+Hold is met at every corner and mode, so its six pending rows were removed, and the slew rows were rewritten for this database.
+
+==================== ==========================================================================================
+check                run E, final
+==================== ==========================================================================================
+setup                met; worst +8.4 ps at SS (func), +196.0 ps at TT, +280.8 ps at FF
+hold                 met; worst +14.8 ps at SS, +11.3 ps at TT, +5.0 ps at FF (run D: -9.3, -8.1, -11.6 ps)
+clocks               port-register skew 30.0 ps, clock slew at TT 36.4 ps
+electrical           slew over 320 ps at 44, 51 and 61 pins at SS, TT and FF, all on one scan-enable net, worst 363 ps
+                     (run D: 129, 117 and 143 pins, worst 434 ps)
+routing, DRC, LVS    pass; 533,826 um of wire, 716,155 vias, 0 DRC violations
+power, IR            149.9 mW at TT on the workload; static drop 2.52% (17.6 mV) on VDD
+cells                62,616 placed (13,201 flops, 148 clock gates, 3,355 clock tree, 1,122 hold delay, 304 repair,
+                     303 port buffers, 44,183 other logic); SLVT 8.2%
+==================== ==========================================================================================

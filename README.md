@@ -5,42 +5,42 @@ It predicts one fetch block of up to 32 bytes per cycle with a 24-entry first-le
 It is hardened flat on ASAP7 at 900 MHz with 17 SRAM macros.
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and their behaviour in [doc/interface.rst](doc/interface.rst), and what chip integration receives in [doc/integration.rst](doc/integration.rst).
 
-![Final database of run D (commit c9cedb6): macros grey, flops blue, clock tree red, clock gates orange, hold delay cells green, other logic light grey; the FTQ entries stand as rows in the west strip](runs/layout.png)
+![Final database of run E (commit 138c7d9): macros grey, flops blue, clock tree red, clock gates orange, hold delay cells green, other logic light grey; the FTQ entries stand as rows in the west strip](runs/layout.png)
 
 The design is **not signed off**, and release 1.0 is not made.
-Run D of the frozen RTL (commit 4817f82) with the flow of commit c9cedb6 was placed, clock-tree synthesized, routed to zero router violations and taken through the threshold swaps that end the route stage.
-Its whole `signoff run` ends in SIGNOFF FAIL: 26 checks pass, among them routing, DRC, LVS's own items, clocks, gate-level simulation, IR drop and power; slack and LVS failed on pending rows that were stale or missing for this database, and electrical is open. With the rows rewritten, `signoff run --only slack,lvs,electrical` reads LVS PASS, slack OPEN (hold) and electrical OPEN (slew) ([runs/10-run-d.rst](runs/10-run-d.rst)).
-The misses left stand in [signoff/pending](signoff/pending) with their figures and causes.
+Run E of the frozen RTL (commit 4817f82) with the flow of commit 138c7d9 was placed, clock-tree synthesized, routed to zero router violations, repaired on its extracted route and rerouted in the router's session, and ended with threshold swaps.
+Its whole `signoff run` ends in `SIGNOFF FAIL eyre_bpu (not signed off): 28 passed; failed: slack; open: electrical`. Setup and hold are met at every corner and mode; slack failed only because run D's six hold rows had nothing left under them, and they are removed. Electrical is open on signal slew at the pins of one scan-enable net ([runs/11-run-e.rst](runs/11-run-e.rst)).
+The misses left stand in [signoff/pending](signoff/pending) with their figures and causes: signal slew, and the placed-cell count of `make check-targets`.
 
 ## Targets and results
 
-Layout and sign-off figures come from run D ([runs/10-run-d.rst](runs/10-run-d.rst)): RTL of commit 4817f82, flow of commit c9cedb6, timed by `signoff` at SS, TT and FF with 5% OCV, 35 ps of setup and 8 ps of hold uncertainty.
-Run C of commit 4817f82 is the pass before ([runs/09-ftq-array.rst](runs/09-ftq-array.rst)).
+Layout and sign-off figures come from run E ([runs/11-run-e.rst](runs/11-run-e.rst)): RTL of commit 4817f82, flow of commit 138c7d9, timed by `signoff` at SS, TT and FF with 5% OCV, 35 ps of setup and 8 ps of hold uncertainty.
+Run D of the same RTL is the pass before ([runs/10-run-d.rst](runs/10-run-d.rst)).
 Timing, power and IR figures rest on the macros' typical-only views (derated by 10%) and are estimates in that respect.
-The kit-update ECO has not been through a sign-off run; its figures below come from its edit step on run D's database.
-CI on a clean clone of commit 4013c39 passed 9 of 9 steps in about 23 minutes at 3 flow threads, beside other runs; later commits change the flow's route stage and documents, which CI does not run, and the Makefile.
+The kit-update ECO has not been through a sign-off run; its figures below come from its steps on run D's database.
+CI on a clean clone of commit 138c7d9 passed 9 of 9 steps in about 25 minutes at 3 flow threads, beside other runs; later commits change the route stage's repair hook, which CI does not run, and documents.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| setup at SS, 1111 ps | no negative slack at sign-off | met at every corner and mode; -24.1 ps on the router's extracted route before the threshold swaps (run C: -48.4 ps) | sign-off, run D |
-| hold at SS, TT and FF | no negative slack | -9.3, -8.1 and -11.6 ps at 2, 2 and 9 endpoints (a port register and scan inputs); no hold repair after the route | sign-off, run D |
-| port-register skew | 5% of the period (55.6 ps) | 30.3 ps (run C: 86.7 ps) | sign-off, run D |
-| clock slew at TT | 60 ps | 37.1 ps (run C: 148.7 ps) | sign-off, run D |
-| signal slew, capacitance | Liberty limits | slew: 129, 117 and 143 pins over 320 ps at SS, TT and FF, worst 434 ps on an FTQ select-tree index net; capacitance met | sign-off, run D |
-| routing, DRC, LVS | clean; no DRC class beyond a stock block's | 0 router violations; routing, DRC (0 violations in the windows the deck ran on) and LVS pass | sign-off, run D |
-| SLVT share | 35% at most | 7.3% (6.1% placed) | `make check-targets`, run D |
+| setup at SS, 1111 ps | no negative slack at sign-off | met at every corner and mode, worst +8.4 ps at SS; +8.2 ps on the router's extracted route (run D: -24.1 ps) | sign-off, run E |
+| hold at SS, TT and FF | no negative slack | met: +14.8, +11.3 and +5.0 ps (run D: -9.3, -8.1 and -11.6 ps) | sign-off, run E |
+| port-register skew | 5% of the period (55.6 ps) | 30.0 ps (run C: 86.7 ps) | sign-off, run E |
+| clock slew at TT | 60 ps | 36.4 ps (run C: 148.7 ps) | sign-off, run E |
+| signal slew, capacitance | Liberty limits | slew: 44, 51 and 61 pins over 320 ps at SS, TT and FF, all on one scan-enable net of 96 loads, worst 363 ps (run D: 129, 117 and 143 pins, worst 434 ps); capacitance met | sign-off, run E |
+| routing, DRC, LVS | clean; no DRC class beyond a stock block's | 0 router violations; routing, DRC (0 violations in the windows the deck ran on) and LVS pass | sign-off, run E |
+| SLVT share | 35% at most | 8.2% | `make check-targets`, run E |
 | fetch rate, targets / (cycles - 2 x updates) | 0.99 or more | 1.00 (550 targets, 556 cycles, 3 updates) | bench, test=workload |
 | redirect latency, launch to capture | 5 cycles or fewer | 5 | bench, every accepted redirect |
 | override penalty, s3 and s4 | 2 and 3 cycles | 2 and 3 | bench, test=overrides |
 | die area | 37,600 to 38,400 um2 | 38,379 um2 (222.102 x 172.8 um) | sign-off goals |
 | starting utilization | 53% | 53.2% by `make check-targets`; the floorplan's own count gives 54.1% | `make check-targets` |
 | aspect ratio, east-west over north-south | 1.3 | 1.293 | `make check-targets` |
-| placed cells | about 50,000 | 58,166 placed, 62,501 final (misses 50,000 +-10%; the FTQ select tree adds about 8,200; the specification's estimate by class is corrected to about 62,500) | run D |
+| placed cells | about 50,000 | 58,166 placed, 62,616 final (misses 50,000 +-10%; the FTQ select tree adds about 8,200; the specification's estimate by class is corrected to about 62,500) | `make check-targets`, run E |
 | uBTB entries | 24 to 40 | 24 | RTL parameter |
 | signal layers | M1 to M7 | M2 to M7 | sign-off routing |
-| scan chains | 8 | 8 chains, seven of 1,650 flops and one of 1,651; shift simulation passes on the final netlist | `make check-scan`, run D |
-| static IR drop per rail | 3% | 2.52% on VDD (17.6 mV), 2.33% on VSS, at the FTQ meta macros | sign-off, run D |
-| power at TT on the workload | | 150.0 mW, most of it the macros' stated power | sign-off, run D |
+| scan chains | 8 | 8 chains, seven of 1,650 flops and one of 1,651; shift simulation passes on the final netlist | `make check-scan`, run E |
+| static IR drop per rail | 3% | 2.52% on VDD (17.6 mV), at the FTQ meta macros | sign-off, run E |
+| power at TT on the workload | | 149.9 mW, of which 132.1 mW the macros' stated power | sign-off, run E |
 | antennas | clean | the kit has no antenna rules | sign-off |
 | RTL coverage, lines and branches | 90% | 100% and 100% | sign-off |
 | mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 (also with draws 2 and 3) | sign-off |
@@ -52,16 +52,16 @@ Closed:
 - Specification, interface, review table (R1 to R18), reference model and the self-checking testbench (12 runs; resets of 1 to 8 cycles in mid-traffic with accesses in cycles 0 to 2 after each).
 - RTL frozen at commit 4817f82, with the four changes that run B's reports called for and one that the layout needed: uBTB at 24 entries, the training compare moved to stage A, `rst_n` registered once with the valid outputs gated by that register (port registers fell from 1,616 to 323), the outline as fixed figures, and the FTQ read through a select tree by index bit.
 - The FTQ entries stand as rows of bit columns in the west strip (`flow/ftq_place.tcl`).
-- Clock tree: every macro clock pin has a buffer of its own on a leaf that clocks registers, stray sinks join a nearer leaf and leaf buffers sit at their sinks. Port-register skew (30.3 ps against 55.6) and clock slew at TT (37.1 ps against 60) pass at sign-off; run C missed both.
-- Detailed routing converges in eight passes, 1 h 47 min at 12 threads.
-- Setup at SS is met after the route by threshold swaps that need no new route (`flow/vt_swap.tcl`).
+- Clock tree: every macro clock pin has a buffer of its own on a leaf that clocks registers, stray sinks join a nearer leaf and leaf buffers sit at their sinks. Port-register skew (30.0 ps against 55.6) and clock slew at TT (36.4 ps against 60) pass at sign-off in run E; run C missed both.
+- Detailed routing converges in eight passes, 1 h 35 min at 12 threads (run E).
+- Setup and hold are met at every corner and mode (run E): the global route repairs with margins for what the route adds, the extracted route is repaired and rerouted in the router's session with the extraction in a session of its own, and threshold swaps that need no new route end the stage (`flow/grt_post.tcl`, `flow/route_repair.tcl`, `flow/vt_swap.tcl`).
 - Flow stages rerun when the content of their inputs changes (`scripts/flow_stamps.py`, tested in CI with a planted fault).
 - `make signoff` runs the flow, the frozen level's views, sign-off run and own checks beside the ECO, then the ECO's sign-off, and judges every verdict at the end.
 - Own checks: four-state simulation, scan shift simulation on the final netlist, floorplan and scan targets, placement checks, the targets that `signoff` does not measure, the kit update's generated files, the frozen grid and macros, the router's marker map and the routing map.
 
 Open:
-- Hold at SS, TT and FF (-9.3, -8.1 and -11.6 ps) and signal slew (up to 434 ps on the FTQ select tree's index nets): nothing repairs them after the route. Run D's repair and reroute in the router's session met both on its estimate, but its in-session extraction removed the router's patches, so the reroute took 50 minutes and the database failed routing and DRC at sign-off. The extraction now runs in a session of its own; the repair and reroute are switched off (`EYRE_ROUTE_REPAIR = 0`) until they are run again without that loss.
-- 62,501 placed cells against the 50,000 +-10% target of `make check-targets`; the specification's estimate by class is corrected to about 62,500 for the frozen RTL.
+- Signal slew: 44, 51 and 61 pins over 320 ps at SS, TT and FF, worst 363 ps, all on one scan-enable net of 96 loads (run E). The repair after the route left it alone. Three attempts are on record (run D without repair after the route; run D's repair that lost the router's patches; run E with slew margin at the global route and repair after the route). A fanout limit after placement was tried up to the global route and not taken into the flow (it cost 18 ps of setup there).
+- 62,616 placed cells (run E) against the 50,000 +-10% target of `make check-targets`; the specification's estimate by class is corrected to about 62,500 for the frozen RTL.
 - The kit-update ECO: its edit step ran on run D's database (setup -2.0 ps on global-route parasitics under the updated RC); its route was stopped in its second pass (23,229 violations after the first pass, 34 minutes at 8 threads), so it has no routed database, sign-off run or views yet.
 - Release 1.0 is not made. A `make signoff` from a clean checkout takes about six hours, of which the frozen route (about 1 h 50 min) and the ECO's route (about as long) are most.
 
