@@ -131,7 +131,7 @@ There is no generated or divided clock.
 
 Port budgets count from the mean clock arrival at the block's registers, not from the ``clk`` pin.
 The chip's tree must therefore balance the neighbours' registers against the block's mean register arrival, which is the ``clk`` pin arrival plus the block's insertion delay.
-The insertion delay is carried in the Liberty timing model; sign-off of run D read a mean clock latency of 340 ps at the registers.
+The insertion delay is carried in the Liberty timing model; sign-off of run E read a mean clock latency of 340 ps at the registers.
 The block keeps the registers on port paths within 55 ps (5% of the period) of its mean arrival at all corners, and the chip's skew to the neighbours comes on top of that.
 
 Reset
@@ -187,9 +187,9 @@ Inside, the straps feed M5 and M6 straps over the core and over the macros' M4 s
      - 119 to 139 mW
 
 The macro figures are the specification's and are what the block's IR analysis uses.
-On run D the sign-off power analysis at TT on the workload test read 150.0 mW, most of it the macros' stated power (their Liberty views and the figures above, so an estimate); run C read the same, with 17.8 mW in the standard cells.
+On run E the sign-off power analysis at TT on the workload test read 149.9 mW, of which 132.1 mW is the macros' stated power (their Liberty views and the figures above, so an estimate); runs C and D read the same within 0.1 mW.
 Activity comes from a simulation without cell delays, so glitch power is left out.
-The static drop of run D is 2.52% on VDD and 2.33% on VSS, worst at the FTQ meta macros, an estimate for the same reason.
+The static drop of run E is 2.52% on VDD and 2.33% on VSS, worst at the FTQ meta macros, an estimate for the same reason.
 
 The block is signed off with a static drop of at most 3% of the supply per rail, measured from its M8 and M9 pins.
 Static drops add between levels, so the chip's drop down to these pins comes on top of the block's.

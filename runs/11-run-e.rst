@@ -132,6 +132,13 @@ Whole sign-off run of the final database
    placed cells 62616 against 50,000 +-10%  FAIL  (starting utilization 53.2%, SLVT 8.2%, banned by the kit update 21,518)
 
 Hold is met at every corner and mode, so its six pending rows were removed, and the slew rows were rewritten for this database.
+``signoff run signoff/eyre_bpu.toml --only slack,electrical -j 2`` with the rows rewritten then read:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   SIGNOFF PARTIAL eyre_bpu (not signed off): 1 passed; open: electrical; not run: lock, design, ...
 
 ==================== ==========================================================================================
 check                run E, final

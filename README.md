@@ -9,7 +9,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 The design is **not signed off**, and release 1.0 is not made.
 Run E of the frozen RTL (commit 4817f82) with the flow of commit 138c7d9 was placed, clock-tree synthesized, routed to zero router violations, repaired on its extracted route and rerouted in the router's session, and ended with threshold swaps.
-Its whole `signoff run` ends in `SIGNOFF FAIL eyre_bpu (not signed off): 28 passed; failed: slack; open: electrical`. Setup and hold are met at every corner and mode; slack failed only because run D's six hold rows had nothing left under them, and they are removed. Electrical is open on signal slew at the pins of one scan-enable net ([runs/11-run-e.rst](runs/11-run-e.rst)).
+Its whole `signoff run` ends in `SIGNOFF FAIL eyre_bpu (not signed off): 28 passed; failed: slack; open: electrical`. Setup and hold are met at every corner and mode; slack failed only because run D's six hold rows had nothing left under them, and they are removed. Electrical is open on signal slew at the pins of one scan-enable net. With the rows rewritten, `signoff run --only slack,electrical` reads slack PASS and electrical OPEN ([runs/11-run-e.rst](runs/11-run-e.rst)); no whole run has been made with the rewritten rows.
 The misses left stand in [signoff/pending](signoff/pending) with their figures and causes: signal slew, and the placed-cell count of `make check-targets`.
 
 ## Targets and results
@@ -39,7 +39,7 @@ CI on a clean clone of commit 138c7d9 passed 9 of 9 steps in about 25 minutes at
 | uBTB entries | 24 to 40 | 24 | RTL parameter |
 | signal layers | M1 to M7 | M2 to M7 | sign-off routing |
 | scan chains | 8 | 8 chains, seven of 1,650 flops and one of 1,651; shift simulation passes on the final netlist | `make check-scan`, run E |
-| static IR drop per rail | 3% | 2.52% on VDD (17.6 mV), at the FTQ meta macros | sign-off, run E |
+| static IR drop per rail | 3% | 2.52% on VDD (17.6 mV), 2.33% on VSS, at the FTQ meta macros | sign-off, run E |
 | power at TT on the workload | | 149.9 mW, of which 132.1 mW the macros' stated power | sign-off, run E |
 | antennas | clean | the kit has no antenna rules | sign-off |
 | RTL coverage, lines and branches | 90% | 100% and 100% | sign-off |
