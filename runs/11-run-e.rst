@@ -153,3 +153,49 @@ power, IR            149.9 mW at TT on the workload; static drop 2.52% (17.6 mV)
 cells                62,616 placed (13,201 flops, 148 clock gates, 3,355 clock tree, 1,122 hold delay, 304 repair,
                      303 port buffers, 44,183 other logic); SLVT 8.2%
 ==================== ==========================================================================================
+
+Kit-update ECO on run D's final database
+----------------------------------------
+
+The ECO ran on run D's final database while run E was being routed (the two routes do not fit in memory together), so its figures are those of the frozen database before run E.
+Two changes came first (commit c999346 and 138c7d9): the ECO's extraction runs in a session of its own, as in the frozen route stage, so the router's patches stay in the ECO database; and the ECO's new global route gets the frozen flow's repair with margins (``flow/grt_post.tcl``) before its detailed route, since the edit step's repair had been made on a global route of its own and the new one read 29.6 ps worse.
+
+``make eco-edit``, 7 minutes, 3.0 GB:
+
+.. code-block:: text
+
+   ECO TIMING before the ECO: frozen route, updated rules
+   ECO TIMING slow  setup WNS    -28.4 TNS    -1191.4  hold WNS    -8.5 TNS     -8.5
+   ECO TIMING fast  setup WNS    262.5 TNS        0.0  hold WNS   -11.2 TNS    -13.3
+   ECO TIMING slew violations 182, capacitance violations 0
+   ECO cells swapped 17666, decomposed 3867, added 3205
+   ECO nets touched 43364, wires destroyed 40159
+   ECO wires of untouched nets destroyed 22718
+   ECO TIMING after the swaps: global route, updated layer RC
+   ECO TIMING slow  setup WNS   -108.6 TNS   -12138.5  hold WNS     4.3 TNS      0.0
+   ECO TIMING fast  setup WNS    276.9 TNS        0.0  hold WNS    -6.7 TNS    -18.9
+   ECO TIMING slew violations 478, capacitance violations 0
+   ECO TIMING after repair: global route, updated layer RC
+   ECO TIMING slow  setup WNS      0.6 TNS        0.0  hold WNS     7.5 TNS      0.0
+   ECO TIMING fast  setup WNS    294.4 TNS        0.0  hold WNS     5.1 TNS      0.0
+
+``make eco-route`` at 12 threads:
+
+.. code-block:: text
+
+   ECO TIMING new global route, updated layer RC
+   ECO TIMING slow  setup WNS    -29.0 TNS     -127.8  hold WNS     8.8 TNS      0.0
+   ECO STEP global_route_repair     194 s
+   ECO TIMING before the detailed route: global route, updated layer RC
+   ECO TIMING slow  setup WNS     21.2 TNS        0.0  hold WNS     8.8 TNS      0.0
+   ECO TIMING fast  setup WNS    303.5 TNS        0.0  hold WNS     5.3 TNS      0.0
+   pass     0       1      2      3    4   5
+            23,495  4,008  3,194  117  4   0
+   ECO STEP detailed_route         6259 s  peak 31.8 GB
+   ECO TIMING after the first route: extracted, updated rules
+   ECO TIMING slow  setup WNS     -3.5 TNS       -3.5  hold WNS     0.6 TNS      0.0
+   ECO TIMING fast  setup WNS    318.2 TNS        0.0  hold WNS    -4.3 TNS     -8.0
+   ECO TIMING slew violations 47, capacitance violations 0
+
+The ECO's route converged in six passes, 1 h 44 min with the fill, against eight for the frozen route.
+Every signal net is routed again, because a router in a new session does not keep the old wires (run C).

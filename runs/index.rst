@@ -180,3 +180,12 @@ The layout picture ``layout.png`` is written by ``make picture`` from the newest
      - 0
      - not routed
      - not counted (859 placement repair buffers against 221)
+   * - `kit-update ECO on run D's final database, edit and first route <11-run-e.rst>`_
+     - 4817f82, 138c7d9
+     - ECO route, first pass of routing and extraction under the updated rules
+     - -3.5 at SS on the extracted route (+21.2 on the repaired global route)
+     - -3.5
+     - -4.3 ps at FF
+     - 0 at global route
+     - 0 router violations after six passes
+     - 17,666 swapped, 3,867 decomposed, 3,205 added

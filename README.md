@@ -44,7 +44,7 @@ CI on a clean clone of commit 138c7d9 passed 9 of 9 steps in about 25 minutes at
 | antennas | clean | the kit has no antenna rules | sign-off |
 | RTL coverage, lines and branches | 90% | 100% and 100% | sign-off |
 | mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 (also with draws 2 and 3) | sign-off |
-| kit update: banned instances | none after the ECO | 21,529 in run D's rerouted database (17,662 swapped and 3,867 decomposed by the ECO's edit step), which left setup at -2.0 ps on global-route parasitics under the updated RC | `make eco-edit`, run D |
+| kit update: banned instances | none after the ECO | the ECO on run D's final database swapped 17,666 and decomposed 3,867 (3,205 cells added); after its first route, extracted with the updated rules: setup -3.5 ps at SS on one endpoint, hold -4.3 ps at FF, 47 slew violations; no sign-off run yet | `make eco-edit`, `make eco-route`, run D |
 
 ## Status
 
@@ -62,8 +62,8 @@ Closed:
 Open:
 - Signal slew: 44, 51 and 61 pins over 320 ps at SS, TT and FF, worst 363 ps, all on one scan-enable net of 96 loads (run E). The repair after the route left it alone. Three attempts are on record (run D without repair after the route; run D's repair that lost the router's patches; run E with slew margin at the global route and repair after the route). A fanout limit after placement was tried up to the global route and not taken into the flow (it cost 18 ps of setup there).
 - 62,616 placed cells (run E) against the 50,000 +-10% target of `make check-targets`; the specification's estimate by class is corrected to about 62,500 for the frozen RTL.
-- The kit-update ECO: its edit step ran on run D's database (setup -2.0 ps on global-route parasitics under the updated RC); its route was stopped in its second pass (23,229 violations after the first pass, 34 minutes at 8 threads), so it has no routed database, sign-off run or views yet.
-- Release 1.0 is not made. A `make signoff` from a clean checkout takes about six hours, of which the frozen route (about 1 h 50 min) and the ECO's route (about as long) are most.
+- The kit-update ECO: on run D's final database its edit step and first route ran (route converged in six passes, 1 h 44 min at 12 threads; setup -3.5 ps, hold -4.3 ps and 47 slew violations on the extracted route under the updated rules). Its repair round on the extracted route, views and sign-off run have not been completed, and it has not run on run E's database.
+- Release 1.0 is not made. A `make signoff` from a clean checkout takes about seven hours by the stage times of runs E and the ECO: about 50 minutes to the global route, 2 h 27 min for the route stage with its repair and reroute, 12 minutes to GDS, then the ECO (edit 7 minutes, route 1 h 50 min, a repair round with its reroute about 45 minutes, GDS and views about 20 minutes) and its sign-off run.
 
 ## Tools
 
