@@ -1,4 +1,5 @@
 source [file dirname [info script]]/eco_util.tcl
+source $::env(EYRE_FLOW_DIR)/split_nets.tcl
 
 read_design $::env(RESULTS_DIR)/eco_1_edit.odb $::env(RESULTS_DIR)/eco_1_edit.sdc
 set block [ord::get_db_block]
@@ -39,9 +40,17 @@ for {set round 2} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     break
   }
   remove_fillers
+  # The fill and its supply connections leave nets waiting for a new estimate, which the incremental
+  # repair refuses (EST-0104, on run D's ECO). The placement estimate clears them, and the extraction is
+  # read over it again.
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::eco_spef
+  }
   set reference [snapshot $block]
   global_route -start_incremental
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  split_slow_nets $::env(EYRE_SPLIT_GROUP) $::env(EYRE_SPLIT_BUFFER)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 20 -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_iterations $::env(ECO_HOLD_ITERATIONS) -verbose
   legalize_changed $block $reference

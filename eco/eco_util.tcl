@@ -89,12 +89,13 @@ proc destroy_touched_wires {block reference} {
 # Extraction in a session of its own, as in the frozen flow's route stage: extract_parasitics removes
 # the router's patches from the database it works on, and a database written after it fails the
 # minimum-area rules.
+# The routed database is kept beside its SPEF, so that a failure later in the round leaves the route.
 proc extract {rules spef} {
-  set odb [file rootname $spef]_extract.odb
+  set odb [file rootname $spef].odb
   write_db $odb
   exec env EXTRACT_ODB=$odb EXTRACT_SPEF=$spef RCX_RULES=$rules \
     openroad -exit -no_init -threads $::env(NUM_CORES) $::env(EYRE_FLOW_DIR)/extract_route.tcl >@ stdout 2>@ stderr
-  file delete $odb
+  set ::eco_spef $spef
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }

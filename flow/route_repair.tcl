@@ -62,6 +62,8 @@ if {$::env(EYRE_ROUTE_REPAIR)} {
     unset_dont_use [get_lib_cells HB*]
     global_route -start_incremental
     repair_design -slew_margin $::env(EYRE_ROUTE_SLEW_MARGIN) -cap_margin $::env(EYRE_ROUTE_CAP_MARGIN) -verbose
+    source $::env(EYRE_FLOW_DIR)/split_nets.tcl
+    split_slow_nets $::env(EYRE_SPLIT_GROUP) $::env(EYRE_SPLIT_BUFFER)
     repair_timing -setup -setup_margin $::env(EYRE_ROUTE_SETUP_MARGIN) -repair_tns 100 \
         -max_iterations $::env(EYRE_ROUTE_SETUP_ITERATIONS) -verbose
     repair_timing -hold -hold_margin $::env(EYRE_ROUTE_HOLD_MARGIN) -max_iterations $::env(EYRE_HOLD_ITERATIONS) -verbose

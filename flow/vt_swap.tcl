@@ -42,7 +42,7 @@ proc vt_swap_path_cells {paths from to} {
     foreach name [dict keys $pins] {
         set pin [get_pins $name]
         set cell [get_cells -of_objects $pin]
-        set inst [$block findInst [get_full_name $cell]]
+        set inst [sta::sta_to_db_inst $cell]
         if {$inst eq "NULL" || ![vt_swappable $inst]} continue
         set twin [vt_twin [[$inst getMaster] getName] $from $to]
         if {$twin eq ""} continue
@@ -86,7 +86,7 @@ proc vt_swap_repair {setup_margin rounds} {
     for {set round 1} {$round <= $rounds} {incr round} {
         set swapped 0
         foreach name [vt_slew_drivers] {
-            set inst [$block findInst $name]
+            set inst [sta::sta_to_db_inst [get_cells $name]]
             if {$inst eq "NULL" || ![vt_swappable $inst]} continue
             set twin [vt_twin [[$inst getMaster] getName] L SL]
             if {$twin eq ""} continue

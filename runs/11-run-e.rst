@@ -199,3 +199,26 @@ Two changes came first (commit c999346 and 138c7d9): the ECO's extraction runs i
 
 The ECO's route converged in six passes, 1 h 44 min with the fill, against eight for the frozen route.
 Every signal net is routed again, because a router in a new session does not keep the old wires (run C).
+
+Its repair round on the extracted route then stopped at once:
+
+.. code-block:: text
+
+   [ERROR EST-0104] inconsistent parasitics state
+
+The fill placed after the route, with its supply connections, leaves nets waiting for a new parasitic estimate, and the incremental repair refuses to start on them.
+A small design of the flow (``gcd`` of the kit's examples, routed in a session of its own) gave the same error with fill and supply connections after the route, and none without them or with a placement estimate read over by the extraction before the repair.
+The ECO's round now takes the placement estimate after removing the fill and reads its extraction again, and the routed database of each round is kept beside its SPEF (``build/eco/route_N.odb``), so that a failure later in the round no longer loses the route, as it lost this one.
+The ECO has therefore no routed database, views or sign-off run yet.
+
+Changes for the next run
+------------------------
+
+- ``flow/split_nets.tcl``: after the repair on the extracted route, a net still over the slew limit with more than 32 loads gets its loads split by place into groups of at most 32, each behind a BUFx8 at the group's centroid; the frozen route stage and the ECO's round both call it.
+  On run E's final database in a session of its own it split ``net16350`` into four groups of 24, the four buffers legalized within 3 um, and the placement estimate read no slew violation left; how the split nets come out once routed is not yet known.
+- ``flow/route_repair.tcl`` reads the placement estimate before the extraction (see above).
+- ``flow/vt_swap.tcl`` found its cells by name in the database, which fails for names with brackets, so every flop and every cell named after a bus bit was skipped without a word.
+  It now maps each timing cell to its database instance directly; on run E's final database with a 20 ps margin it swapped 30 cells in two rounds (setup +8.4 to +22.9 ps).
+- The ECO's repair round clears the estimate left by the fill (see above).
+
+None of these has been through a route yet.

@@ -60,10 +60,10 @@ Closed:
 - Own checks: four-state simulation, scan shift simulation on the final netlist, floorplan and scan targets, placement checks, the targets that `signoff` does not measure, the kit update's generated files, the frozen grid and macros, the router's marker map and the routing map.
 
 Open:
-- Signal slew: 44, 51 and 61 pins over 320 ps at SS, TT and FF, worst 363 ps, all on one scan-enable net of 96 loads (run E). The repair after the route left it alone. Three attempts are on record (run D without repair after the route; run D's repair that lost the router's patches; run E with slew margin at the global route and repair after the route). A fanout limit after placement was tried up to the global route and not taken into the flow (it cost 18 ps of setup there).
+- Signal slew: 44, 51 and 61 pins over 320 ps at SS, TT and FF, worst 363 ps, all on one scan-enable net of 96 loads (run E). The repair after the route left it alone. The route stage now splits such nets by place after its repair (`flow/split_nets.tcl`), which has not yet been through a route. Three attempts are on record (run D without repair after the route; run D's repair that lost the router's patches; run E with slew margin at the global route and repair after the route). A fanout limit after placement was tried up to the global route and not taken into the flow (it cost 18 ps of setup there).
 - 62,616 placed cells (run E) against the 50,000 +-10% target of `make check-targets`; the specification's estimate by class is corrected to about 62,500 for the frozen RTL.
-- The kit-update ECO: on run D's final database its edit step and first route ran (route converged in six passes, 1 h 44 min at 12 threads; setup -3.5 ps, hold -4.3 ps and 47 slew violations on the extracted route under the updated rules). Its repair round on the extracted route, views and sign-off run have not been completed, and it has not run on run E's database.
-- Release 1.0 is not made. A `make signoff` from a clean checkout takes about seven hours by the stage times of runs E and the ECO: about 50 minutes to the global route, 2 h 27 min for the route stage with its repair and reroute, 12 minutes to GDS, then the ECO (edit 7 minutes, route 1 h 50 min, a repair round with its reroute about 45 minutes, GDS and views about 20 minutes) and its sign-off run.
+- The kit-update ECO: on run D's final database its edit step and first route ran (route converged in six passes, 1 h 44 min at 12 threads; setup -3.5 ps, hold -4.3 ps and 47 slew violations on the extracted route under the updated rules). Its repair round then stopped on `EST-0104` (the fill's supply connections leave nets waiting for an estimate) and the routed database was lost with it; the round now clears that estimate and keeps each routed database. The ECO has no routed database, views or sign-off run yet, and it has not run on run E's database.
+- Release 1.0 is not made. A `make signoff` from a clean checkout takes about seven hours by the stage times of run E and of the ECO on run D: about 50 minutes to the global route, 2 h 27 min for the route stage with its repair and reroute, 12 minutes to GDS, then the ECO (edit 7 minutes, route 1 h 50 min, a repair round with its reroute about 45 minutes as in the frozen route stage, GDS and views about 20 minutes) and its sign-off run.
 
 ## Tools
 
