@@ -207,7 +207,7 @@ Its repair round on the extracted route then stopped at once:
    [ERROR EST-0104] inconsistent parasitics state
 
 The fill placed after the route, with its supply connections, leaves nets waiting for a new parasitic estimate, and the incremental repair refuses to start on them.
-A small design of the flow (``gcd`` of the kit's examples, routed in a session of its own) gave the same error with fill and supply connections after the route, and none without them or with a placement estimate read over by the extraction before the repair.
+The flow's small example design ``gcd``, routed in a session of its own, gave the same error with fill and supply connections after the route, and none without them or with a placement estimate read over by the extraction before the repair.
 The ECO's round now takes the placement estimate after removing the fill and reads its extraction again, and the routed database of each round is kept beside its SPEF (``build/eco/route_N.odb``), so that a failure later in the round no longer loses the route, as it lost this one.
 The ECO has therefore no routed database, views or sign-off run yet.
 
