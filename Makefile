@@ -172,6 +172,11 @@ views:
 # of them did.
 STATUS_DIR = build/status
 
+# The frozen level's sign-off runs beside the ECO's route, which takes up to 32 GB, so it gets two jobs;
+# run E's took 83 minutes that way. The ECO's sign-off runs alone.
+SIGNOFF_FROZEN_JOBS ?= 2
+SIGNOFF_ECO_JOBS ?= 8
+
 .PHONY: signoff signoff-frozen signoff-status
 signoff:
 	rm -rf $(STATUS_DIR)
@@ -186,7 +191,7 @@ signoff:
 signoff-frozen:
 	mkdir -p $(STATUS_DIR)
 	$(MAKE) views
-	$(SIGNOFF) run $(CONFIG); echo $$? > $(STATUS_DIR)/signoff_eyre_bpu
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_FROZEN_JOBS); echo $$? > $(STATUS_DIR)/signoff_eyre_bpu
 	$(MAKE) check-fourstate; echo $$? > $(STATUS_DIR)/check_fourstate
 	$(MAKE) check-scan SCAN_ODB=$(FINAL_ODB); echo $$? > $(STATUS_DIR)/check_scan
 	$(MAKE) check-targets TARGETS_ODB=$(FINAL_ODB) TARGETS_BENCH=build/signoff/eyre_bpu/report.json; \
@@ -313,4 +318,4 @@ eco-signoff:
 	mkdir -p $(STATUS_DIR)
 	$(MAKE) check-frozen-grid; echo $$? > $(STATUS_DIR)/check_frozen_grid
 	$(MAKE) eco-targets; echo $$? > $(STATUS_DIR)/check_targets_eco
-	$(SIGNOFF) run signoff/eyre_bpu_eco.toml; echo $$? > $(STATUS_DIR)/signoff_eyre_bpu_eco
+	$(SIGNOFF) run signoff/eyre_bpu_eco.toml -j $(SIGNOFF_ECO_JOBS); echo $$? > $(STATUS_DIR)/signoff_eyre_bpu_eco
