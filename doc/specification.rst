@@ -458,7 +458,7 @@ The final database of the first routed pass (run B of commit 67ce04c) held 56,33
 The hold line is the least certain and is measured after the first clock tree.
 The estimate is checked against synthesis and against the cell count by class after the first clock tree, both recorded in runs/.
 If the count stays off 50,000 with the uBTB at the end of its range, the estimate is corrected rather than the design.
-The frozen RTL (commit 4817f82) places 58,166 cells, and the final database of run D holds 62,501.
+The frozen RTL (commit 4817f82) places 58,166 cells, and the final database of run E holds 62,616 (run D: 62,501).
 By class, against the estimate above:
 
 .. list-table::
@@ -467,7 +467,7 @@ By class, against the estimate above:
 
    * - class
      - estimate
-     - run D, final
+     - run E, final
    * - flops
      - about 14,000
      - 13,201
@@ -479,13 +479,13 @@ By class, against the estimate above:
      - 3,355
    * - repair buffers
      - (with the clock tree)
-     - 255
+     - 304
    * - hold delay
      - 4,000 to 7,000
-     - 1,056
+     - 1,122
    * - total
      - 49,900 to 52,900
-     - 62,501
+     - 62,616
 
 The FTQ read through a select tree by index bit, which lets the entries stand as rows, accounts for about 8,200 of the logic cells beyond run B's, so the FTQ line above is low by that much.
 Scan stitching by clock branch and the macro clocks on the register tree cut the hold line to about a fifth of its estimate.
