@@ -18,7 +18,7 @@ Layout and sign-off figures come from run E ([runs/11-run-e.rst](runs/11-run-e.r
 Run D of the same RTL is the pass before ([runs/10-run-d.rst](runs/10-run-d.rst)).
 Timing, power and IR figures rest on the macros' typical-only views (derated by 10%) and are estimates in that respect.
 The kit-update ECO has not been through a sign-off run; its figures below come from its steps on run D's database.
-CI on a clean clone of commit 138c7d9 passed 9 of 9 steps in about 25 minutes at 3 flow threads, beside other runs; later commits change the route stage's repair hook, which CI does not run, and documents.
+CI on a clean clone of commit 8334d8c passed 9 of 9 steps in about 22 minutes at 8 flow threads; later commits change only the sign-off job counts of `make signoff`, which CI does not run, and documents.
 
 | target | specification | measured | from |
 |---|---|---|---|
