@@ -84,7 +84,7 @@ Slew left after the route
 Every one of the 61 pins left over the limit is a scan-enable pin on one net, ``net16350``: 96 loads in the pipeline stages, the configuration registers and the training update state, driven by the repeater ``wire16351`` (BUFx24, SLVT), at up to 363 ps at the fast corner.
 The FTQ select tree's index nets, run D's worst, are gone from the list: the slew margin at the global route split them.
 
-The repair after the route did not split this net, for two reasons found on run E's final database in a session of its own (``build/runE_trial_repair_est.out``):
+The repair after the route did not split this net. A session of its own on run E's final database showed two things:
 
 - The repair had no estimate for the nets it changes and took them at the wire-load model (``EST-0027``), so the nets it did buffer were judged met.
   With ``estimate_parasitics -placement`` before the extraction is read, the extraction alone still decides every other net (the same setup, hold and slew figures as the extraction alone), and the changed nets get a placement estimate.
