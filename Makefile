@@ -107,17 +107,24 @@ maps:
 check-stamps:
 	tests/cases/flow_stamps.sh
 
-# Stamps taken from the file names instead of their content must fail the test at the edited hook.
+# Stamps taken from the file names instead of their content must fail the test at the edited hook, and
+# a sync that leaves nothing for the record of a clean build's first run must fail it there.
 STAMPS_BAD_DIR = build/stamps_bad
 
 check-stamps-bad:
-	mkdir -p $(STAMPS_BAD_DIR)
-	cp scripts/flow_stamps.py $(STAMPS_BAD_DIR)/
-	patch -s -d $(STAMPS_BAD_DIR) -p2 < tests/faults/flow_stamps_ignore_content.patch
-	! STAMPS_SCRIPT=$(STAMPS_BAD_DIR)/flow_stamps.py tests/cases/flow_stamps.sh > $(STAMPS_BAD_DIR)/test.txt 2>&1
-	grep "^FAILED" $(STAMPS_BAD_DIR)/test.txt
-	grep -q "^FAILED: sync did not print 'clock tree runs: flow/cts_post.tcl changed'" $(STAMPS_BAD_DIR)/test.txt
-	@echo "check-stamps refused the stamps that ignore content"
+	rm -rf $(STAMPS_BAD_DIR)
+	mkdir -p $(STAMPS_BAD_DIR)/content $(STAMPS_BAD_DIR)/clean
+	cp scripts/flow_stamps.py $(STAMPS_BAD_DIR)/content/
+	patch -s -d $(STAMPS_BAD_DIR)/content -p2 < tests/faults/flow_stamps_ignore_content.patch
+	! STAMPS_SCRIPT=$(STAMPS_BAD_DIR)/content/flow_stamps.py tests/cases/flow_stamps.sh > $(STAMPS_BAD_DIR)/content/test.txt 2>&1
+	grep "^FAILED" $(STAMPS_BAD_DIR)/content/test.txt
+	grep -q "^FAILED: sync did not print 'clock tree runs: flow/cts_post.tcl changed'" $(STAMPS_BAD_DIR)/content/test.txt
+	cp scripts/flow_stamps.py $(STAMPS_BAD_DIR)/clean/
+	patch -s -d $(STAMPS_BAD_DIR)/clean -p2 < tests/faults/flow_stamps_clean_build.patch
+	! STAMPS_SCRIPT=$(STAMPS_BAD_DIR)/clean/flow_stamps.py tests/cases/flow_stamps.sh > $(STAMPS_BAD_DIR)/clean/test.txt 2>&1
+	grep "^FAILED" $(STAMPS_BAD_DIR)/clean/test.txt
+	grep -q "^FAILED: record after the first sync of a clean build" $(STAMPS_BAD_DIR)/clean/test.txt
+	@echo "check-stamps refused the stamps that ignore content and the sync that forgets a clean build"
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -312,8 +312,10 @@ def sync(results, project, threads):
     inputs, input_files = stage_inputs(project, threads)
     current = chain(inputs)
     stored = load(results)
-    if results.is_dir():
-        (results / PENDING_FILE).write_text(json.dumps(current, sort_keys=True) + "\n")
+    # A clean build has no results folder yet: it is made here, so that the record after the run finds
+    # the inputs that this sync saw.
+    results.mkdir(parents=True, exist_ok=True)
+    (results / PENDING_FILE).write_text(json.dumps(current, sort_keys=True) + "\n")
 
     # Every result of a stage gets the same date, one millisecond after the stage before, so that make
     # finds no step of the flow older than the one it reads. The dates also clear every input, in case

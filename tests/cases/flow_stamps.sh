@@ -32,8 +32,8 @@ stamps() {
   python3 "$script" --project "$project" --threads "${threads:-2}" "$@" "$results"
 }
 
-# Placeholders for the stages missing, dated long ago, then their stamps
-make_results() {
+# Placeholders for the stages missing, dated long ago, as a run of the flow leaves them
+make_placeholders() {
   local stage name
   for stage in "${stages[@]}"; do
     for name in ${!stage}; do
@@ -42,6 +42,11 @@ make_results() {
   done
   [ -e "$logs/6_report.log" ] || echo "placeholder" > "$logs/6_report.log"
   find "$results" "$logs" -type f ! -name flow_stamps.json -exec touch -d "2001-01-01 00:00" {} +
+}
+
+# Placeholders and their stamps
+make_results() {
+  make_placeholders
   stamps record
 }
 
@@ -174,5 +179,19 @@ stamps record --after-sync > /dev/null
 sync_results
 expect_output "global route runs: flow/grt_post.tcl changed"
 echo "--- hook edited during a run: rerun by the next"
+
+# (9) CLEAN BUILD
+# A clean checkout has no results folder before its first run. The sync must leave what the record
+# after the run needs, and the next sync must keep every stage that the run made.
+rm -rf "$scratch/flow"
+sync_results
+expect_output "synthesis runs: no stamp"
+mkdir -p "$results" "$logs"
+make_placeholders
+stamps record --after-sync > "$scratch/sync.txt" 2>&1 || fail "record after the first sync of a clean build: $(tail -1 "$scratch/sync.txt")"
+sync_results
+expect_output "all stages up to date"
+expect_kept "${stages[@]}"
+echo "--- clean build: the first run is recorded, and the next sync keeps it"
 
 echo "flow stamps test passed"
