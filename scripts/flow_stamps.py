@@ -53,6 +53,8 @@ FLOW_OWN_DIRS = {"SCRIPTS_DIR", "PLATFORM_DIR", "FLOW_HOME", "UTILS_DIR"}
 
 ASSIGNMENT = re.compile(r"(?:export\s+|override\s+)*([A-Za-z_][A-Za-z0-9_]*)\s*(?:=|:=|::=|\?=|\+=)")
 SOURCE = re.compile(r"^\s*source\s+(.*?)\s*$")
+# A script that a hook runs in an OpenROAD session of its own (the route's extraction)
+SESSION = re.compile(r"\bopenroad\s.*?(\S+\.tcl)\b")
 
 
 def digest(data):
@@ -134,7 +136,7 @@ def hook_stage(name):
 def sourced_scripts(script, values, project):
     found = []
     for number, line in enumerate(script.read_text().splitlines(), 1):
-        match = SOURCE.match(line)
+        match = SOURCE.match(line) or SESSION.search(line)
         if not match:
             continue
         argument = match.group(1).strip("\"{}")

@@ -194,4 +194,14 @@ expect_output "all stages up to date"
 expect_kept "${stages[@]}"
 echo "--- clean build: the first run is recorded, and the next sync keeps it"
 
+# (10) SCRIPT RUN IN A SESSION OF ITS OWN
+# The route repair runs the extraction in a new OpenROAD session; its script is an input of the route.
+make_results
+echo "# edited extraction" >> "$project/flow/extract_route.tcl"
+sync_results
+expect_output "detailed route runs: flow/extract_route.tcl changed"
+expect_kept synthesis floorplan placement clock_tree global_route
+expect_removed detailed_route finish
+echo "--- extraction script changed: detailed route and finish removed"
+
 echo "flow stamps test passed"
