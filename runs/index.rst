@@ -189,3 +189,12 @@ The layout picture ``layout.png`` is written by ``make picture`` from the newest
      - 0 at global route
      - 0 router violations after six passes
      - 17,666 swapped, 3,867 decomposed, 3,205 added
+   * - `run F: make signoff from a clean checkout, stopped in the route stage <12-run-f.rst>`_
+     - 4817f82, 793f171
+     - route repair with the net split; stopped in the reroute after it
+     - +13.91 at global route, +8.22 on the router's route (both as run E)
+     - 0
+     - -15.74 ps on the router's route, +5.02 after repair (placement estimate of the changed nets)
+     - 0 at global route
+     - 0 router violations after eight passes, as in run E
+     - 58,166 at placement, as in run E

@@ -12,13 +12,16 @@ Run E of the frozen RTL (commit 4817f82) with the flow of commit 138c7d9 was pla
 Its whole `signoff run` ends in `SIGNOFF FAIL eyre_bpu (not signed off): 28 passed; failed: slack; open: electrical`. Setup and hold are met at every corner and mode; slack failed only because run D's six hold rows had nothing left under them, and they are removed. Electrical is open on signal slew at the pins of one scan-enable net. With the rows rewritten, `signoff run --only slack,electrical` reads slack PASS and electrical OPEN ([runs/11-run-e.rst](runs/11-run-e.rst)); no whole run has been made with the rewritten rows.
 The misses left stand in [signoff/pending](signoff/pending) with their figures and causes: signal slew, and the placed-cell count of `make check-targets`.
 
+Run F, the first `make signoff` from a clean checkout (commit 793f171, [runs/12-run-f.rst](runs/12-run-f.rst)), repeated run E to the digit through the global route and the router's passes, and was stopped in its route stage after six hours, before the repair that splits the scan-enable net had been routed.
+On this machine the router's passes took more than twice as long as in run E, and at that speed a whole `make signoff` takes about ten hours.
+
 ## Targets and results
 
 Layout and sign-off figures come from run E ([runs/11-run-e.rst](runs/11-run-e.rst)): RTL of commit 4817f82, flow of commit 138c7d9, timed by `signoff` at SS, TT and FF with 5% OCV, 35 ps of setup and 8 ps of hold uncertainty.
 Run D of the same RTL is the pass before ([runs/10-run-d.rst](runs/10-run-d.rst)).
 Timing, power and IR figures rest on the macros' typical-only views (derated by 10%) and are estimates in that respect.
 The kit-update ECO has not been through a sign-off run; its figures below come from its steps on run D's database.
-CI on a clean clone of commit 8334d8c passed 9 of 9 steps in about 22 minutes at 8 flow threads; later commits change only the sign-off job counts of `make signoff`, which CI does not run, and documents.
+CI on a clean clone of commit 793f171 passed 9 of 9 steps in 36 minutes at 8 flow threads, beside run F's placement; later commits change only documents and the text of the pending rows.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -53,17 +56,17 @@ Closed:
 - RTL frozen at commit 4817f82, with the four changes that run B's reports called for and one that the layout needed: uBTB at 24 entries, the training compare moved to stage A, `rst_n` registered once with the valid outputs gated by that register (port registers fell from 1,616 to 323), the outline as fixed figures, and the FTQ read through a select tree by index bit.
 - The FTQ entries stand as rows of bit columns in the west strip (`flow/ftq_place.tcl`).
 - Clock tree: every macro clock pin has a buffer of its own on a leaf that clocks registers, stray sinks join a nearer leaf and leaf buffers sit at their sinks. Port-register skew (30.0 ps against 55.6) and clock slew at TT (36.4 ps against 60) pass at sign-off in run E; run C missed both.
-- Detailed routing converges in eight passes, 1 h 35 min at 12 threads (run E).
+- Detailed routing converges in eight passes, 1 h 35 min at 12 threads (run E); run F repeated its counts pass by pass from a clean build.
 - Setup and hold are met at every corner and mode (run E): the global route repairs with margins for what the route adds, the extracted route is repaired and rerouted in the router's session with the extraction in a session of its own, and threshold swaps that need no new route end the stage (`flow/grt_post.tcl`, `flow/route_repair.tcl`, `flow/vt_swap.tcl`).
-- Flow stages rerun when the content of their inputs changes (`scripts/flow_stamps.py`, tested in CI with a planted fault).
+- Flow stages rerun when the content of their inputs changes (`scripts/flow_stamps.py`, tested in CI with planted faults). A clean build now keeps its stamps: before commit 11a88a8 the record after the placement failed unseen on an empty build folder, and the route then rebuilt the placement without its timing repair. Run F shows the fix (placement kept, and its database the same as in runs D and E).
 - `make signoff` runs the flow, the frozen level's views, sign-off run and own checks beside the ECO, then the ECO's sign-off, and judges every verdict at the end.
 - Own checks: four-state simulation, scan shift simulation on the final netlist, floorplan and scan targets, placement checks, the targets that `signoff` does not measure, the kit update's generated files, the frozen grid and macros, the router's marker map and the routing map.
 
 Open:
-- Signal slew: 44, 51 and 61 pins over 320 ps at SS, TT and FF, worst 363 ps, all on one scan-enable net of 96 loads (run E). The repair after the route left it alone. The route stage now splits such nets by place after its repair (`flow/split_nets.tcl`), which has not yet been through a route. Three attempts are on record (run D without repair after the route; run D's repair that lost the router's patches; run E with slew margin at the global route and repair after the route). A fanout limit after placement was tried up to the global route and not taken into the flow (it cost 18 ps of setup there).
+- Signal slew: 44, 51 and 61 pins over 320 ps at SS, TT and FF, worst 363 ps, all on one scan-enable net of 96 loads (run E). The repair after the route left it alone. The route stage now splits such nets by place after its repair (`flow/split_nets.tcl`). In run F it split this net into four groups behind four buffers, and the run was stopped before their reroute, so the split has not yet been routed or signed off. Three attempts are on record (run D without repair after the route; run D's repair that lost the router's patches; run E with slew margin at the global route and repair after the route). A fanout limit after placement was tried up to the global route and not taken into the flow (it cost 18 ps of setup there).
 - 62,616 placed cells (run E) against the 50,000 +-10% target of `make check-targets`; the specification's estimate by class is corrected to about 62,500 for the frozen RTL.
 - The kit-update ECO: on run D's final database its edit step and first route ran (route converged in six passes, 1 h 44 min at 12 threads; setup -3.5 ps, hold -4.3 ps and 47 slew violations on the extracted route under the updated rules). Its repair round then stopped on `EST-0104` (the fill's supply connections leave nets waiting for an estimate) and the routed database was lost with it; the round now clears that estimate and keeps each routed database. The ECO has no routed database, views or sign-off run yet, and it has not run on run E's database.
-- Release 1.0 is not made. A `make signoff` from a clean checkout takes about seven hours by the stage times of run E and of the ECO on run D: about 50 minutes to the global route, 2 h 27 min for the route stage with its repair and reroute, 12 minutes to GDS, then the ECO (edit 7 minutes, route 1 h 50 min, a repair round with its reroute about 45 minutes as in the frozen route stage, GDS and views about 20 minutes) and its sign-off run.
+- Release 1.0 is not made. Run F's stage times on this machine were 41 minutes to the placement repair, 10 minutes for the clock tree, 26 minutes for the global route at 12 threads and 3 h 36 min for the router's eight passes (run E: 1 h 35 min), so that a whole `make signoff` from a clean checkout, with the route repair, the ECO and both sign-off runs, takes about ten hours here. The route stage's run time is the next work.
 
 ## Tools
 
