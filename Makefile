@@ -250,7 +250,8 @@ check-kit-update-bad:
 # rules. ORFS then writes the final views and the GDS of the variant eco.
 FROZEN_ODB ?= $(FLOW_RESULTS)/6_final.odb
 FROZEN_SDC ?= $(FLOW_RESULTS)/6_final.sdc
-ECO_THREADS ?= $(ROUTE_THREADS)
+# The ECO's route runs beside the frozen level's sign-off run, so it leaves cores and memory to it.
+ECO_THREADS ?= 12
 ECO_ROUNDS ?= 2
 ECO_DIR = build/eco
 ECO_RESULTS = $(ECO_DIR)/flow/results/asap7/eyre_bpu/eco

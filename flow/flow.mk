@@ -17,8 +17,9 @@ FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/eyre_bpu/$(FLOW_VARIANT)
 # The flow reruns a stage by the content of its inputs. The stamps are synced before every run of
 # flow stages and recorded after it, also after a failed run, so that the stages that finished are kept.
 # A record that fails fails the run.
-# The detailed route repeats exactly only at one thread count, so it is pinned.
-ROUTE_THREADS ?= 12
+# The detailed route repeats exactly only at one thread count, so it is pinned. It runs alone in
+# make signoff, so it takes every core of the 15-core build machine.
+ROUTE_THREADS ?= 15
 STAMPS = python3 scripts/flow_stamps.py --threads $(ROUTE_THREADS)
 FLOW_STAGES = $(STAMPS) sync $(FLOW_RESULTS) && { $(ORFS) $(1); status=$$?; $(STAMPS) record --after-sync $(FLOW_RESULTS) || status=1; exit $$status; }
 

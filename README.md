@@ -92,7 +92,7 @@ It prints `N passed, N failed`.
 | `make trial-cts` | clock tree on the repaired placement without repair, with the gated-branch report |
 | `make check-floorplan`, `make check-fourstate`, `make check-targets`, `make check-stamps` | own checks |
 | `make flow-STAGE` | any stage of OpenROAD-flow-scripts, for example `make flow-cts` |
-| `make route` | the global and detailed route, with repair on the extracted route, the split of nets still over the slew limit, the reroute of what it touched and threshold swaps, at 12 threads |
+| `make route` | the global and detailed route, with repair on the extracted route, the split of nets still over the slew limit, the reroute of what it touched and threshold swaps, at 15 threads |
 | `make route-vt-eco` | the threshold swaps alone on a routed database, into `5_2_route_vt.odb` |
 | `make views` | hand-off views of the final database into `build/views` |
 | `make picture` | the layout picture `runs/layout.png` from the newest database |
