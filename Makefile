@@ -139,12 +139,16 @@ FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 # ROUTE AND REPAIR ON THE EXTRACTED ROUTE
 # The router's database is kept as 5_2_route_drt.odb; the repair on the extracted route and the
 # reroute of what it touched run in the router's session (flow/route_repair.tcl, the flow's
-# POST_DETAIL_ROUTE_TCL), and the result is 5_2_route.odb.
+# POST_DETAIL_ROUTE_TCL), and the result is 5_2_route.odb. The clock tree, the global route and the
+# detailed route are three runs, each with its own stamp record, so that a run stopped in the detailed
+# route keeps the tree and the global route.
 .PHONY: route route-stages
 route:
 	$(MAKE) --no-print-directory route-stages FLOW_THREADS=$(ROUTE_THREADS)
 
 route-stages:
+	$(call FLOW_STAGES,cts)
+	$(call FLOW_STAGES,grt)
 	$(call FLOW_STAGES,$(abspath $(FLOW_RESULTS))/5_2_route.odb)
 
 # Threshold swaps alone on a routed database (VT_ROUTE in the results folder), the last step of the
