@@ -103,17 +103,19 @@ maps:
 	python3 scripts/heatmap.py $(SIGNOFF_OUT)/ir/VDD.voltage.csv "X location" "Y location" Voltage runs/ir_vdd.png 440 low 2
 	python3 scripts/heatmap.py $(SIGNOFF_OUT)/ir/VSS.voltage.csv "X location" "Y location" Voltage runs/ir_vss.png 440 high 2
 
-# STAGE STAMPS ON PLACEHOLDER RESULTS
+# STAGE AND STEP STAMPS ON PLACEHOLDER RESULTS
 check-stamps:
 	tests/cases/flow_stamps.sh
+	tests/cases/step_stamps.sh
 
 # Stamps taken from the file names instead of their content must fail the test at the edited hook, and
-# a sync that leaves nothing for the record of a clean build's first run must fail it there.
+# a sync that leaves nothing for the record of a clean build's first run must fail it there. Step
+# stamps taken from the files' dates must fail the step test where only a date changed.
 STAMPS_BAD_DIR = build/stamps_bad
 
 check-stamps-bad:
 	rm -rf $(STAMPS_BAD_DIR)
-	mkdir -p $(STAMPS_BAD_DIR)/content $(STAMPS_BAD_DIR)/clean
+	mkdir -p $(STAMPS_BAD_DIR)/content $(STAMPS_BAD_DIR)/clean $(STAMPS_BAD_DIR)/step_dates
 	cp scripts/flow_stamps.py $(STAMPS_BAD_DIR)/content/
 	patch -s -d $(STAMPS_BAD_DIR)/content -p2 < tests/faults/flow_stamps_ignore_content.patch
 	! STAMPS_SCRIPT=$(STAMPS_BAD_DIR)/content/flow_stamps.py tests/cases/flow_stamps.sh > $(STAMPS_BAD_DIR)/content/test.txt 2>&1
@@ -124,7 +126,12 @@ check-stamps-bad:
 	! STAMPS_SCRIPT=$(STAMPS_BAD_DIR)/clean/flow_stamps.py tests/cases/flow_stamps.sh > $(STAMPS_BAD_DIR)/clean/test.txt 2>&1
 	grep "^FAILED" $(STAMPS_BAD_DIR)/clean/test.txt
 	grep -q "^FAILED: record after the first sync of a clean build" $(STAMPS_BAD_DIR)/clean/test.txt
-	@echo "check-stamps refused the stamps that ignore content and the sync that forgets a clean build"
+	cp scripts/step_stamps.py $(STAMPS_BAD_DIR)/step_dates/
+	patch -s -d $(STAMPS_BAD_DIR)/step_dates -p2 < tests/faults/step_stamps_dates.patch
+	! STEP_STAMPS_SCRIPT=$(STAMPS_BAD_DIR)/step_dates/step_stamps.py tests/cases/step_stamps.sh > $(STAMPS_BAD_DIR)/step_dates/test.txt 2>&1
+	grep "^FAILED" $(STAMPS_BAD_DIR)/step_dates/test.txt
+	grep -q "^FAILED: stamps check exited 10, not 0" $(STAMPS_BAD_DIR)/step_dates/test.txt
+	@echo "check-stamps refused the stamps that ignore content, the sync that forgets a clean build and the step stamps by date"
 
 # CONTINUOUS INTEGRATION
 ci:
@@ -160,44 +167,72 @@ VT_ROUTE ?= 5_2_route.odb
 route-vt-eco:
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/route_vt_eco.tcl) RUN_LOG_NAME_STEM=route_vt_eco EYRE_VT_ROUTE=$(VT_ROUTE)
 
+# STEP STAMPS
+# A scripted step outside the flow's stages (the views and the ECO's steps) reruns when the content of
+# what it reads changes: the databases it starts from, the project's scripts and settings, the thread
+# count and the tool's version; dates do not count. A make signoff that a stop ends thus resumes at the
+# step it was in.
+STEP_STAMPS = python3 scripts/step_stamps.py
+OPENROAD_VERSION = $(shell openroad -version 2>/dev/null)
+# $(call STEP,name,stamp arguments,command): run the command and record the stamp, unless it is up to
+# date; an error of the check itself fails.
+STEP = status=0; $(STEP_STAMPS) check $(1) $(2) || status=$$?; \
+	if [ $$status -eq 10 ]; then $(3) && $(STEP_STAMPS) record $(1) $(2); else exit $$status; fi
+step-inputs = $(foreach file,$(1),--input $(file))
+step-outputs = $(foreach file,$(1),--output $(file))
+
 # HAND-OFF VIEWS
 # GDS, LEF abstract, netlist, SPEF, SDC by mode and one Liberty timing model per corner, each corner
 # in a session of its own.
 VIEW_DIR = build/views
+VIEW_FILES = eyre_bpu.gds eyre_bpu.spef eyre_bpu_slow.lib eyre_bpu_typical.lib eyre_bpu_fast.lib eyre_bpu.lef \
+	eyre_bpu.v eyre_bpu_func.sdc eyre_bpu_shift.sdc
+VIEW_STAMP = --stamp $(VIEW_DIR)/views.stamp \
+	$(call step-inputs,$(FINAL_ODB) $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.gds flow/write_views.tcl \
+		flow/config.mk $(wildcard constraints/*.sdc)) \
+	--value "openroad=$(OPENROAD_VERSION)" $(call step-outputs,$(addprefix $(VIEW_DIR)/,$(VIEW_FILES)))
 
-.PHONY: views
+.PHONY: views views-write
 views:
 	mkdir -p $(VIEW_DIR)
+	$(call STEP,views,$(VIEW_STAMP),$(MAKE) --no-print-directory views-write)
+	ls -l $(VIEW_DIR)
+
+views-write:
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/eyre_bpu.gds
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEW_DIR)/eyre_bpu.spef
 	for corner in slow typical fast; do \
 		VIEW_DB=$(abspath $(FINAL_ODB)) VIEW_SPEF=$(abspath $(FLOW_RESULTS))/6_final.spef VIEW_DIR=$(abspath $(VIEW_DIR)) \
 			$(ORFS) run CORNERS=$$corner RUN_SCRIPT=$(abspath flow/write_views.tcl) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
-	ls -l $(VIEW_DIR)
 
 # FULL SIGN-OFF
-# From a clean checkout: placement, the clock tree, routing with its repair and GDS. The frozen level's
-# views, sign-off run and own checks then run beside the kit-update ECO on its final database, and the
-# ECO's sign-off follows. Every verdict is kept in build/status and the target fails at the end if any
-# of them did.
+# From a clean checkout: placement, the clock tree, routing with its repair and GDS; then the kit-update
+# ECO's edit and route on the final database, alone, since its router takes every core and up to 32 GB.
+# The frozen level's views, sign-off run and own checks then run beside the ECO's final report and
+# views, and the ECO's sign-off follows. Every verdict is kept in build/status and the target fails at
+# the end if any of them did. Each stage and step keeps a content stamp, so that a make signoff ended
+# by a stop resumes, in a later run of the same command, at the stage it was in.
 STATUS_DIR = build/status
 
-# The frozen level's sign-off runs beside the ECO's route, which takes up to 32 GB, so it gets two jobs;
-# run E's took 83 minutes that way. The ECO's sign-off runs alone.
-SIGNOFF_FROZEN_JOBS ?= 2
+SIGNOFF_FROZEN_JOBS ?= 6
 SIGNOFF_ECO_JOBS ?= 8
 
-.PHONY: signoff signoff-frozen signoff-status
+.PHONY: signoff signoff-frozen signoff-status eco-finish-status
 signoff:
 	rm -rf $(STATUS_DIR)
 	mkdir -p $(STATUS_DIR)
 	$(MAKE) place
 	$(MAKE) route
 	$(call FLOW_STAGES,finish)
-	$(MAKE) -j2 --no-print-directory signoff-frozen eco
+	$(MAKE) eco-edit eco-route; echo $$? > $(STATUS_DIR)/eco_route
+	$(MAKE) -j2 --no-print-directory signoff-frozen eco-finish-status
 	$(MAKE) eco-signoff
 	$(MAKE) signoff-status
+
+eco-finish-status:
+	mkdir -p $(STATUS_DIR)
+	$(MAKE) eco-views views-eco; echo $$? > $(STATUS_DIR)/eco_views
 
 signoff-frozen:
 	mkdir -p $(STATUS_DIR)
@@ -254,8 +289,8 @@ check-kit-update-bad:
 # rules. ORFS then writes the final views and the GDS of the variant eco.
 FROZEN_ODB ?= $(FLOW_RESULTS)/6_final.odb
 FROZEN_SDC ?= $(FLOW_RESULTS)/6_final.sdc
-# The ECO's route runs beside the frozen level's sign-off run, so it leaves cores and memory to it.
-ECO_THREADS ?= 12
+# The ECO's route runs alone, like the frozen route.
+ECO_THREADS ?= $(ROUTE_THREADS)
 ECO_ROUNDS ?= 2
 ECO_DIR = build/eco
 ECO_RESULTS = $(ECO_DIR)/flow/results/asap7/eyre_bpu/eco
@@ -268,12 +303,27 @@ ECO_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	LAYER_PARASITICS_FILE=$(abspath $(KIT_DIR))/setRC.tcl \
 	RCX_RULES=$(abspath $(KIT_DIR))/rcx_patterns.rules
 
+ECO_SETTINGS = ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_ITERATIONS=300 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
+	ECO_HOLD_ITERATIONS=4000 ECO_SLEW_MARGIN=15 ECO_CAP_MARGIN=10
 ECO_ENV = ECO_START_ODB=$(abspath $(ECO_DIR))/start/6_final.odb ECO_START_SDC=$(abspath $(ECO_DIR))/start/6_final.sdc \
-	ECO_KIT_DIR=$(abspath $(KIT_DIR)) ECO_DIR=$(abspath $(ECO_DIR)) ECO_ROUNDS=$(ECO_ROUNDS) \
-	ECO_SETUP_ITERATIONS=300 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_HOLD_ITERATIONS=4000 \
-	ECO_SLEW_MARGIN=15 ECO_CAP_MARGIN=10
+	ECO_KIT_DIR=$(abspath $(KIT_DIR)) ECO_DIR=$(abspath $(ECO_DIR)) $(ECO_SETTINGS)
 
-.PHONY: eco eco-edit eco-route eco-views
+# Stamps of the ECO's steps: every script of the ECO and of the flow (but the views' own), the settings,
+# the kit update's files and the databases that each step reads.
+ECO_SCRIPTS = $(sort $(wildcard eco/*.tcl) $(filter-out flow/write_views.tcl,$(wildcard flow/*.tcl))) flow/config.mk
+KIT_FILES = $(addprefix $(KIT_DIR)/,banned_cells.txt replacements.tcl setRC.tcl rcx_patterns.rules)
+ECO_VALUES = --value "openroad=$(OPENROAD_VERSION)" --value "threads=$(ECO_THREADS)" --value "settings=$(ECO_SETTINGS)"
+ECO_EDIT_OUT = $(ECO_DIR)/start/6_final.odb $(ECO_DIR)/start/6_final.sdc $(ECO_RESULTS)/eco_1_edit.odb $(ECO_RESULTS)/eco_1_edit.sdc
+ECO_EDIT_STAMP = --stamp $(ECO_DIR)/edit.stamp $(ECO_VALUES) \
+	$(call step-inputs,$(FROZEN_ODB) $(FROZEN_SDC) $(ECO_SCRIPTS) $(KIT_FILES)) $(call step-outputs,$(ECO_EDIT_OUT))
+ECO_ROUTE_OUT = $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
+ECO_ROUTE_STAMP = --stamp $(ECO_DIR)/route.stamp $(ECO_VALUES) \
+	$(call step-inputs,$(ECO_EDIT_OUT) $(ECO_SCRIPTS) $(KIT_FILES)) $(call step-outputs,$(ECO_ROUTE_OUT))
+ECO_VIEWS_OUT = $(addprefix $(ECO_RESULTS)/,6_final.odb 6_final.gds 6_final.spef 6_final.sdc)
+ECO_VIEWS_STAMP = --stamp $(ECO_DIR)/final.stamp $(ECO_VALUES) \
+	$(call step-inputs,$(ECO_ROUTE_OUT) $(ECO_SCRIPTS) $(KIT_FILES)) $(call step-outputs,$(ECO_VIEWS_OUT))
+
+.PHONY: eco eco-edit eco-route eco-views eco-edit-run eco-route-run eco-views-run
 eco:
 	$(MAKE) eco-edit
 	$(MAKE) eco-route
@@ -282,17 +332,26 @@ eco:
 
 # Swaps, decompositions and repair up to the global route: 15 minutes and 4 GB on run B
 eco-edit: kit-update
+	$(call STEP,eco-edit,$(ECO_EDIT_STAMP),$(MAKE) --no-print-directory eco-edit-run)
+
+eco-edit-run:
 	mkdir -p $(ECO_DIR)/start $(ECO_RESULTS)
 	cp $(FROZEN_ODB) $(ECO_DIR)/start/6_final.odb
 	cp $(FROZEN_SDC) $(ECO_DIR)/start/6_final.sdc
 	$(ECO_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_edit.tcl) RUN_LOG_NAME_STEM=eco_edit
 
 # Detailed route, extraction and the rounds on extracted parasitics; the router needs over 20 GB.
-eco-route:
+eco-route: kit-update
+	$(call STEP,eco-route,$(ECO_ROUTE_STAMP),$(MAKE) --no-print-directory eco-route-run)
+
+eco-route-run:
 	$(ECO_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_route.tcl) RUN_LOG_NAME_STEM=eco_route
 
 # The final report extracts again with RCX_RULES and reads the layer RC from LAYER_PARASITICS_FILE.
-eco-views:
+eco-views: kit-update
+	$(call STEP,eco-views,$(ECO_VIEWS_STAMP),$(MAKE) --no-print-directory eco-views-run)
+
+eco-views-run:
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 

@@ -59,7 +59,7 @@ Closed:
 - Detailed routing converges in eight passes, 1 h 35 min at 12 threads (run E); run F repeated its counts pass by pass from a clean build.
 - Setup and hold are met at every corner and mode (run E): the global route repairs with margins for what the route adds, the extracted route is repaired and rerouted in the router's session with the extraction in a session of its own, and threshold swaps that need no new route end the stage (`flow/grt_post.tcl`, `flow/route_repair.tcl`, `flow/vt_swap.tcl`).
 - Flow stages rerun when the content of their inputs changes (`scripts/flow_stamps.py`, tested in CI with planted faults). A clean build now keeps its stamps: before commit 11a88a8 the record after the placement failed unseen on an empty build folder, and the route then rebuilt the placement without its timing repair. Run F shows the fix (placement kept, and its database the same as in runs D and E).
-- `make signoff` runs the flow, the frozen level's views, sign-off run and own checks beside the ECO, then the ECO's sign-off, and judges every verdict at the end.
+- `make signoff` runs the flow, then the ECO's edit and route alone, then the frozen level's views, sign-off run and own checks beside the ECO's final report and views, then the ECO's sign-off, and judges every verdict at the end. Every stage of the flow and every step of the ECO and the views keeps a content stamp, so that a `make signoff` ended by a stop resumes at the stage it was in when the same command runs again on the same build folder.
 - Own checks: four-state simulation, scan shift simulation on the final netlist, floorplan and scan targets, placement checks, the targets that `signoff` does not measure, the kit update's generated files, the frozen grid and macros, the router's marker map and the routing map.
 
 Open:
@@ -100,12 +100,15 @@ It prints `N passed, N failed`.
 | `make kit-update`, `make check-kit-update` | the updated kit from the installed one into `build/eco/kit`, and its check |
 | `make eco` | the kit-update ECO on a copy of the final database, with its views, into `build/eco` |
 | `make eco-signoff` | the grid check, the targets and the sign-off run of the ECO (`signoff/eyre_bpu_eco.toml`) |
-| `make signoff` | the flow to GDS, then the views, the whole sign-off run and the own checks beside the ECO, then the ECO's sign-off; every verdict is kept in `build/status` |
+| `make signoff` | the flow to GDS, the ECO's edit and route, then the views, the whole sign-off run and the own checks beside the ECO's final report and views, then the ECO's sign-off; every verdict is kept in `build/status` |
 
 Flow stages rerun when the content of their inputs changes, not their file dates.
 Before and after every run of flow stages, `scripts/flow_stamps.py` compares and records a stamp of each stage's inputs: the stage's hook scripts and section of `flow/config.mk`, the RTL, constraints, flow command line and tool versions for synthesis, and the thread count for the detailed route.
 Each stamp includes the one of the stage before, so the first changed stage and all later ones are deleted and rerun, while the results of the others get new dates and stay (only the GDS merge repeats on every `finish`, as OpenROAD-flow-scripts has it).
 A results folder from before the stamps is deleted in full by its first run, unless `python3 scripts/flow_stamps.py --threads 8 record build/flow/results/asap7/eyre_bpu/base` adopts it, which is correct only if its results come from the checked-out files.
+The clock tree, the global route and the detailed route record their stamps one by one, so that a run stopped in the router keeps the tree and the global route.
+The scripted steps outside the flow's stages (`make views`, `make eco-edit`, `make eco-route`, `make eco-views`) keep a stamp of their own through `scripts/step_stamps.py`: the content of the databases they read, the ECO's and the flow's scripts, the kit update's files, the settings, the thread count and the OpenROAD version. A step runs again when one of these changes or an output is missing.
+`make check-stamps` tests both scripts, and `make check-stamps-bad` shows each test failing on a planted fault.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from committed files.
 
