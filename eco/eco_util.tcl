@@ -101,8 +101,53 @@ proc extract {rules spef} {
   }
 }
 
+# A router on a routed block can stop on a pin without an access point (DRT-1231) on a net that the
+# repair did not touch. Such nets lose their wires too, and the route runs once more; a second stop
+# fails the step. This path has not yet been taken on this design.
+proc pins_without_access {} {
+  set stem eco_route
+  if {[info exists ::env(RUN_LOG_NAME_STEM)]} {
+    set stem $::env(RUN_LOG_NAME_STEM)
+  }
+  set log $::env(LOG_DIR)/$stem.log
+  if {![file exists $log]} {
+    return {}
+  }
+  set handle [open $log]
+  set pins {}
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $handle
+  return [lsort -unique $pins]
+}
+
 proc route {round} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt -drc_report_iter_step 5 -verbose 1
+  set options [list -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt -drc_report_iter_step 5 -verbose 1]
+  if {[catch {detailed_route {*}$options} message]} {
+    set pins [pins_without_access]
+    if {$pins eq {}} {
+      error "detailed route $round: $message"
+    }
+    set block [ord::get_db_block]
+    set destroyed 0
+    foreach pin $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "detailed route $round: $message, and pin $pin is not found"
+      }
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+      }
+      dict set ::rerouted [[$iterm getNet] getName] 1
+    }
+    puts "ECO route $round stopped on [llength $pins] pins without access point: wires of $destroyed nets destroyed, routed again"
+    detailed_route {*}$options
+  }
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
