@@ -234,14 +234,23 @@ eco-finish-status:
 	mkdir -p $(STATUS_DIR)
 	$(MAKE) eco-views views-eco; echo $$? > $(STATUS_DIR)/eco_views
 
+# The views, the sign-off run and the simulations side by side; the targets read the sign-off run's bench.
+.PHONY: frozen-views frozen-run frozen-simulations
 signoff-frozen:
 	mkdir -p $(STATUS_DIR)
-	$(MAKE) views
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_FROZEN_JOBS); echo $$? > $(STATUS_DIR)/signoff_eyre_bpu
-	$(MAKE) check-fourstate; echo $$? > $(STATUS_DIR)/check_fourstate
-	$(MAKE) check-scan SCAN_ODB=$(FINAL_ODB); echo $$? > $(STATUS_DIR)/check_scan
+	$(MAKE) -j3 --no-print-directory frozen-views frozen-run frozen-simulations
 	$(MAKE) check-targets TARGETS_ODB=$(FINAL_ODB) TARGETS_BENCH=build/signoff/eyre_bpu/report.json; \
 		echo $$? > $(STATUS_DIR)/check_targets
+
+frozen-views:
+	$(MAKE) views; echo $$? > $(STATUS_DIR)/views
+
+frozen-run:
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_FROZEN_JOBS); echo $$? > $(STATUS_DIR)/signoff_eyre_bpu
+
+frozen-simulations:
+	$(MAKE) check-fourstate; echo $$? > $(STATUS_DIR)/check_fourstate
+	$(MAKE) check-scan SCAN_ODB=$(FINAL_ODB); echo $$? > $(STATUS_DIR)/check_scan
 
 signoff-status:
 	@failed=0; for file in $(STATUS_DIR)/*; do \
