@@ -187,9 +187,9 @@ Inside, the straps feed M5 and M6 straps over the core and over the macros' M4 s
      - 119 to 139 mW
 
 The macro figures are the specification's and are what the block's IR analysis uses.
-On run E the sign-off power analysis at TT on the workload test read 149.9 mW, of which 132.1 mW is the macros' stated power (their Liberty views and the figures above, so an estimate); runs C and D read the same within 0.1 mW.
+On run E the sign-off power analysis at TT on the workload test read 149.9 mW, of which 132.1 mW is the macros' stated power (their Liberty views and the figures above, so an estimate); runs C, D and G read the same within 0.1 mW.
 Activity comes from a simulation without cell delays, so glitch power is left out.
-The static drop of run E is 2.52% on VDD and 2.33% on VSS, worst at the FTQ meta macros, an estimate for the same reason.
+The static drop of runs E and G is 2.52% on VDD and 2.33% on VSS, worst at the FTQ meta macros, an estimate for the same reason.
 
 The block is signed off with a static drop of at most 3% of the supply per rail, measured from its M8 and M9 pins.
 Static drops add between levels, so the chip's drop down to these pins comes on top of the block's.
@@ -273,4 +273,4 @@ Known limits
 
 * The macros' Liberty views are typical-only. Their instances carry a 10% derate, and figures that depend on them (macro paths, macro power and the IR drop around the macros) are estimates.
 * Figures that the core computes from the LEF abstract and the Liberty model are estimates. Flat timing with the block's netlist and SPEF is the reference.
-* The block is not signed off. The misses that remain are listed with their figures in the repository's pending list (``signoff/pending``), and the views of the kit-update ECO are not yet written.
+* The frozen block gives SIGNOFF PASS on the final database of run G, and its views here are written from that database. The block is not released: the kit-update ECO has not been routed or signed off on it, and the views of the ECO are not yet written. The placed-cell count misses its target and stays in the repository's pending list (``signoff/pending``) with its figure.

@@ -198,3 +198,12 @@ The layout picture ``layout.png`` is written by ``make picture`` from the newest
      - 0 at global route
      - 0 router violations after eight passes, as in run E
      - 58,166 at placement, as in run E
+   * - `run G: make signoff resumed on run F's build folder at 15 threads, frozen sign-off <13-run-g.rst>`_
+     - 4817f82, 48a47b4 (sign-off at 5486e48)
+     - final database, views, SIGNOFF PASS eyre_bpu; ECO edit step
+     - +8.4 at SS at sign-off (+8.38 on the repaired extracted route)
+     - 0
+     - +4.9 ps at FF at sign-off
+     - 0 at global route
+     - 0 router violations after eight passes, 0 after the reroute; sign-off DRC pass
+     - 62,618 final (check-targets misses 50,000 +-10%)
