@@ -3,14 +3,14 @@ Run G: make signoff resumed on run F's build folder, at 15 threads
 
 Run G is ``make signoff`` of commit 48a47b4 in the release clone that run F had built from an empty build folder (commit 793f171).
 The flow's inputs of the two commits are the same, so the stage stamps kept run F's synthesis, floorplan and placement.
-Commit 48a47b4 differs from run F's in two things only: the route stage runs at 15 threads instead of 12 (commit c840e16), and the clock tree, the global route and the detailed route record their stamps one by one (commit 48a47b4).
+Besides documents, commit 48a47b4 differs from run F's in two things only: the route stage runs at 15 threads instead of 12 (commit c840e16), and the clock tree, the global route and the detailed route record their stamps one by one (commit 48a47b4).
 The RTL is the frozen one of commit 4817f82.
 
 Stamps of a stopped route stage
 -------------------------------
 
 Run F was stopped in its detailed route, and the clock tree and the global route had no stamps: the three stages were one run of the flow, whose record comes only at its end.
-The first start of run G therefore found:
+The first start of run G, at commit c840e16, therefore found:
 
 .. code-block:: text
 
