@@ -22,7 +22,7 @@ Layout and sign-off figures come from run G ([runs/13-run-g.rst](runs/13-run-g.r
 Runs E and D of the same RTL are the passes before ([runs/11-run-e.rst](runs/11-run-e.rst), [runs/10-run-d.rst](runs/10-run-d.rst)).
 Timing, power and IR figures rest on the macros' typical-only views (derated by 10%) and are estimates in that respect.
 The kit-update ECO has not been through a sign-off run; its figures below come from its edit step on run G's database and its first route on run D's.
-CI passed on commit c996e94, the last one it ran on; the later commits add the step stamps and their test to `make check-stamps`, which passed here, and change the make targets after the flow, the ECO's scripts, documents and the pending rows.
+CI on a clean clone of commit 5486e48 with an empty HOME passed 9 of 9 steps in 25 minutes, with nothing else running; the later commits change only documents, the pending rows and the layout pictures.
 
 | target | specification | measured | from |
 |---|---|---|---|
