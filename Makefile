@@ -72,11 +72,12 @@ trial-route:
 # CLOCK TREE WITHOUT REPAIR, FOR THE GATED BRANCHES
 TRIAL_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 TRIAL_CTS_DIR ?= build/trial_cts
+TRIAL_CTS_REPAIR ?= 0
 
 .PHONY: trial-cts
 trial-cts:
 	mkdir -p $(TRIAL_CTS_DIR)
-	CHECK_DB=$(abspath $(FLOW_RESULTS))/3_place.odb TRIAL_CTS_ARGS='$(TRIAL_CTS_ARGS)' \
+	CHECK_DB=$(abspath $(FLOW_RESULTS))/3_place.odb TRIAL_CTS_ARGS='$(TRIAL_CTS_ARGS)' TRIAL_CTS_REPAIR=$(TRIAL_CTS_REPAIR) \
 		$(ORFS) run RUN_SCRIPT=$(abspath scripts/trial_clock_tree.tcl) RUN_LOG_NAME_STEM=$(notdir $(TRIAL_CTS_DIR)) \
 		> $(TRIAL_CTS_DIR)/trial_cts.log 2>&1
 
@@ -398,4 +399,5 @@ eco-signoff:
 	mkdir -p $(STATUS_DIR)
 	$(MAKE) check-frozen-grid; echo $$? > $(STATUS_DIR)/check_frozen_grid
 	$(MAKE) eco-targets; echo $$? > $(STATUS_DIR)/check_targets_eco
+	$(MAKE) check-scan SCAN_ODB=$(ECO_ODB) SCAN_BUILD=$(ECO_DIR)/scan; echo $$? > $(STATUS_DIR)/check_scan_eco
 	$(SIGNOFF) run signoff/eyre_bpu_eco.toml -j $(SIGNOFF_ECO_JOBS); echo $$? > $(STATUS_DIR)/signoff_eyre_bpu_eco
