@@ -488,8 +488,10 @@ By class, against the estimate above:
      - 62,616
 
 The FTQ read through a select tree by index bit, which lets the entries stand as rows, accounts for about 8,200 of the logic cells beyond run B's, so the FTQ line above is low by that much.
+About 4,900 of the logic cells are buffers that timing-driven global placement inserts after the floorplan has removed synthesis's own, and the estimate had none.
 Scan stitching by clock branch and the macro clocks on the register tree cut the hold line to about a fifth of its estimate.
 The corrected estimate for this RTL is therefore about 62,500 cells, and the 50,000 of the requirements is missed by 25%.
+Three attempts on the count (the uBTB at 24 entries, area-oriented mapping and a clock tree without dummy loads) are recorded in runs/, and none reaches 55,000.
 The sign-off cell limit is 67,000.
 
 Levels and sign-off

@@ -207,3 +207,12 @@ The layout picture ``layout.png`` is written by ``make picture`` from the newest
      - 0 at global route
      - 0 router violations after eight passes, 0 after the reroute; sign-off DRC pass
      - 62,618 final (check-targets misses 50,000 +-10%)
+   * - `placed-cell count: area-oriented mapping and a clock tree without dummy loads, trials <14-placed-cells.rst>`_
+     - 4817f82, 5d3e96f with ABC_AREA=1; 14eecfa trial-cts with -dont_use_dummy_load
+     - placement repair; clock tree with its repair
+     - -2.2 at placement (area mapping); +0.41 after the tree's repair (no dummy loads)
+     - -2.7; 0
+     - met at placement; +5.01 ps at FF after the tree's repair
+     - not routed
+     - not routed
+     - 63,460 at placement (run G: 58,166); 61,569 after the tree (run G: 62,453)
