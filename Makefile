@@ -361,8 +361,10 @@ eco-route-run:
 eco-views: kit-update
 	$(call STEP,eco-views,$(ECO_VIEWS_STAMP),$(MAKE) --no-print-directory eco-views-run)
 
+# The GDS is merged from the report's DEF, so the two run one after the other also under make -j.
 eco-views-run:
-	$(ECO_ORFS) do-6_report do-gds
+	$(ECO_ORFS) do-6_report
+	$(ECO_ORFS) do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
 # Hand-off views of the ECO database, as make views writes them for the frozen one
