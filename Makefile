@@ -369,8 +369,9 @@ eco-views-run:
 
 # Hand-off views of the ECO database, as make views writes them for the frozen one
 .PHONY: views-eco
+# The folder is given whole, because the flow's make, which writes the timing models, runs in FLOW_HOME.
 views-eco:
-	$(MAKE) views VIEW_DIR=$(ECO_DIR)/views FLOW_RESULTS=$(ECO_RESULTS) FINAL_ODB=$(ECO_RESULTS)/6_final.odb
+	$(MAKE) views VIEW_DIR=$(abspath $(ECO_DIR))/views FLOW_RESULTS=$(ECO_RESULTS) FINAL_ODB=$(ECO_RESULTS)/6_final.odb
 
 # FROZEN GRID AND MACROS
 # What [frozen] cannot tell from the rerouted signals: the grid's shapes on every layer and the
