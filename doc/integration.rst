@@ -201,7 +201,8 @@ Hand-off views
 The views below are written from the signed-off frozen database (``eyre_bpu``) and from the ECO database under the updated kit (``eyre_bpu_eco``).
 ``make views`` writes them into ``build/views`` from the final database of the flow.
 The SRAM macros have no layout of their own in the kit, so the GDS holds them as empty cells that the integrator merges.
-ASAP7 has one set of extraction rules, so one SPEF serves every corner.
+ASAP7 has one set of extraction rules, so one SPEF serves every corner. The ECO's SPEF is extracted with the updated rules.
+``make views-eco`` writes the ECO's views into ``build/eco/views`` in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -273,4 +274,7 @@ Known limits
 
 * The macros' Liberty views are typical-only. Their instances carry a 10% derate, and figures that depend on them (macro paths, macro power and the IR drop around the macros) are estimates.
 * Figures that the core computes from the LEF abstract and the Liberty model are estimates. Flat timing with the block's netlist and SPEF is the reference.
-* The frozen block gives SIGNOFF PASS on the final database of run G, and its views here are written from that database. The block is not released: the kit-update ECO has not been routed or signed off on it, and the views of the ECO are not yet written. The placed-cell count misses its target and stays in the repository's pending list (``signoff/pending``) with its figure.
+* The frozen block gives SIGNOFF PASS on the final database of run G, and again in the release run (run H). Its views here are written from that database.
+* The block is not released. The kit-update ECO is routed with no banned instance left, but one scan-enable net of 85 loads stays over the slew limit at FF after its last repair round, so the ECO does not sign off yet. Its views are written in ``build/eco/views`` from that database for trial integration only.
+* The ECO's views are extracted with the updated rules (10% more capacitance on M1 to M7), and the frozen database's views with the kit's installed rules. The chip must time the block with the rules of the kit that it is built with.
+* The placed-cell count misses its target at both levels and stays in the repository's pending list (``signoff/pending``) with its figure and three attempts.

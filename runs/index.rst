@@ -216,3 +216,12 @@ The layout picture ``layout.png`` is written by ``make picture`` from the newest
      - not routed
      - not routed
      - 63,460 at placement (run G: 58,166); 61,569 after the tree (run G: 62,453)
+   * - `run H: the release run of make signoff, frozen sign-off and the ECO's route <15-release.rst>`_
+     - 4817f82, 5d3e96f (ECO views by hand at 4a44601)
+     - frozen: SIGNOFF PASS eyre_bpu in make signoff; ECO: routed, extracted, final report and views, sign-off run
+     - +14.9 at SS on the ECO's extraction (-6.1 after its first route)
+     - 0
+     - +5.0 ps at FF on the ECO's extraction; met at every corner at the ECO's sign-off
+     - 0 at the ECO's global route
+     - 0 router violations after the ECO's route (8 passes) and its reroute (6 passes); 51 pins over the slew limit at FF
+     - 66,052 after the ECO (3,438 added); 0 banned left

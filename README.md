@@ -7,22 +7,20 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ![Final database of run G (commit 48a47b4): macros grey, flops blue, clock tree red, clock gates orange, hold delay cells green, other logic light grey; the FTQ entries stand as rows in the west strip](runs/layout.png)
 
-The frozen level `eyre_bpu` gives **SIGNOFF PASS** on run G's final database, and the kit-update ECO (`eyre_bpu_eco`) has no sign-off yet, so the design is **not signed off** as a release, and release 1.0 is not made.
-Run G ([runs/13-run-g.rst](runs/13-run-g.rst)) is `make signoff` of the frozen RTL (commit 4817f82) with the flow of commit 48a47b4, resumed on the build folder of run F: placed, clock-tree synthesized, routed to zero router violations, repaired on its extracted route (with the split of the scan-enable net into four groups) and rerouted, then filled and written to GDS.
-The frozen level's sign-off recipe of `make signoff` (`make signoff-frozen`, at commit 5486e48, which changes nothing that the flow reads) then gave `SIGNOFF PASS eyre_bpu: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with the views, the four-state simulation and the scan shift passing.
-`make check-targets` misses only the placed-cell count (62,618 against 50,000 +-10%), which stands in [signoff/pending](signoff/pending) with its figure and cause.
-That verdict did not come from one uninterrupted `make signoff`: the release run, which also takes the ECO through its route and sign-off, is still to be made.
-
-Run F, the first `make signoff` from a clean checkout (commit 793f171, [runs/12-run-f.rst](runs/12-run-f.rst)), repeated run E to the digit through the global route and the router's passes, and was stopped in its route stage after six hours, before the repair that splits the scan-enable net had been routed.
-Run G resumed it at 15 threads: its route stage repeated run E's router passes pass by pass and took 3 h 59 min.
+The design is **not signed off**, and release 1.0 is not made.
+Run H ([runs/15-release.rst](runs/15-release.rst)), the release run, is `make signoff` of commit 5d3e96f, resumed by its stamps on the build folder that runs F and G had built from the same files.
+In it the frozen level gave `SIGNOFF PASS eyre_bpu: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with every figure as in run G and the views, the four-state simulation and the scan shift passing.
+The kit-update ECO routed to zero router violations with no banned instance left and setup and hold met under the updated rules (+14.9 ps at SS, +5.0 ps hold at FF by the flow's extraction), but 51 scan-enable pins of one net of 85 loads stay over the slew limit at FF (369 ps against 320), because the ECO's last repair round buffered that net and split it only by its placement estimate.
+The ECO's sign-off run (`signoff/eyre_bpu_eco.toml`) therefore fails its electrical check on those pins (51 at SS, 30 at TT, 44 at FF) and its record check (no recorded run of the ECO yet): `SIGNOFF FAIL eyre_bpu_eco (not signed off): 29 passed; failed: electrical, record`. The slew miss stands in [signoff/pending](signoff/pending) with its figure and cause.
+`make check-targets` also misses the placed-cell count at both levels (62,618 in the frozen database, 66,052 after the ECO, against 50,000 +-10%); three attempts on it are on record ([runs/14-placed-cells.rst](runs/14-placed-cells.rst)), and it stands in [signoff/pending](signoff/pending) with its best figure and cause.
 
 ## Targets and results
 
-Layout and sign-off figures come from run G ([runs/13-run-g.rst](runs/13-run-g.rst)): RTL of commit 4817f82, flow of commit 48a47b4, sign-off run at commit 5486e48, timed by `signoff` at SS, TT and FF with 5% OCV, 35 ps of setup and 8 ps of hold uncertainty.
+Layout and sign-off figures of the frozen level come from run G ([runs/13-run-g.rst](runs/13-run-g.rst)): RTL of commit 4817f82, flow of commit 48a47b4, sign-off run at commit 5486e48; run H's sign-off of commit 5d3e96f read the same figures to the last digit. They are timed by `signoff` at SS, TT and FF with 5% OCV, 35 ps of setup and 8 ps of hold uncertainty.
 Runs E and D of the same RTL are the passes before ([runs/11-run-e.rst](runs/11-run-e.rst), [runs/10-run-d.rst](runs/10-run-d.rst)).
 Timing, power and IR figures rest on the macros' typical-only views (derated by 10%) and are estimates in that respect.
-The kit-update ECO has not been through a sign-off run; its figures below come from its edit step on run G's database and its first route on run D's.
-CI on a clean clone of commit 5486e48 with an empty HOME passed 9 of 9 steps in 25 minutes, with nothing else running; the later commits change only documents, the pending rows and the layout pictures.
+The kit-update ECO's figures come from its route and its sign-off run in run H ([runs/15-release.rst](runs/15-release.rst)).
+CI on a clean clone of commit 5486e48 with an empty HOME passed 9 of 9 steps in 25 minutes, with nothing else running; the later commits change documents, run records, the pending row, `make trial-cts` and its script, and the make targets of the ECO's views and sign-off, none of which CI runs.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -48,7 +46,7 @@ CI on a clean clone of commit 5486e48 with an empty HOME passed 9 of 9 steps in 
 | antennas | clean | the kit has no antenna rules | sign-off |
 | RTL coverage, lines and branches | 90% | 100% and 100% | sign-off |
 | mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 (also with draws 2 and 3) | sign-off |
-| kit update: banned instances | none after the ECO | 21,518 banned instances in run G's final database; its edit step swapped 17,651 and decomposed 3,867 (3,205 cells added), and read -0.5 ps of setup at SS after repair on its global route (the frozen route itself reads -27.6 ps under the updated rules); on run D's database the first route then read setup -3.5 ps, hold -4.3 ps and 47 slew violations; no ECO route on run G's database and no sign-off run yet | `make eco-edit`, run G; `make eco-route`, run D |
+| kit update: banned instances | none after the ECO | 0 left in the ECO's routed database (run G's final database held 21,518; the ECO swapped 22,005 instances to another master, decomposed 3,867 and added 3,438 cells, 66,052 in all); routed to 0 router violations with every signal net rerouted; setup +14.9 ps at SS and hold +5.0 ps at FF by the ECO's extraction under the updated rules (the frozen route reads -27.6 ps there), but 51 scan-enable pins of one net over the slew limit at FF (369 ps), so the ECO's sign-off fails its electrical check (51 pins at SS, 30 at TT, 44 at FF, worst 368.9 ps at FF); its other checks pass but the record (setup +14.9 ps at SS, hold +5.0 ps at FF, port skew 32.7 ps, clock slew 40.3 ps, IR 2.52%, 152.4 mW, DRC with 61,120 stock markers only); SLVT 9.1%; frozen grid and macros unchanged (`make check-frozen-grid`) | `make eco-route`, `make eco-signoff`, run H |
 
 ## Status
 
@@ -59,17 +57,19 @@ Closed:
 - Clock tree: every macro clock pin has a buffer of its own on a leaf that clocks registers, stray sinks join a nearer leaf and leaf buffers sit at their sinks. Port-register skew (30.0 ps against 55.6) and clock slew at TT (36.4 ps against 60) pass at sign-off in run E; run C missed both.
 - Detailed routing converges in eight passes, 1 h 35 min at 12 threads (run E); runs F (12 threads) and G (15 threads, 2 h 44 min) repeated its counts pass by pass.
 - Signal slew and capacitance are met at every corner and mode (run G): the route repair splits a net still over the limit by place (`flow/split_nets.tcl`), which made the scan-enable net of 96 loads four nets of 24 behind their own buffers. Three attempts without the split are on record (runs D and E).
-- The frozen level `eyre_bpu` gives SIGNOFF PASS (run G, 30 checks passed), with the four-state simulation and the scan shift passing.
+- The frozen level `eyre_bpu` gives SIGNOFF PASS in one `make signoff` (run H, the same figures as run G, 30 checks passed), with the four-state simulation and the scan shift passing.
+- The kit-update ECO routes every signal net again to zero router violations under the updated rules and leaves no banned instance (run H, 4 h 43 min at 15 threads).
 - Setup and hold are met at every corner and mode (runs E and G): the global route repairs with margins for what the route adds, the extracted route is repaired and rerouted in the router's session with the extraction in a session of its own, and threshold swaps that need no new route end the stage (`flow/grt_post.tcl`, `flow/route_repair.tcl`, `flow/vt_swap.tcl`).
 - Flow stages rerun when the content of their inputs changes (`scripts/flow_stamps.py`, tested in CI with planted faults). A clean build now keeps its stamps: before commit 11a88a8 the record after the placement failed unseen on an empty build folder, and the route then rebuilt the placement without its timing repair. Run F shows the fix (placement kept, and its database the same as in runs D and E).
 - `make signoff` runs the flow, then the ECO's edit and route alone, then the frozen level's views, sign-off run and own checks beside the ECO's final report and views, then the ECO's sign-off, and judges every verdict at the end. Every stage of the flow and every step of the ECO and the views keeps a content stamp, so that a `make signoff` ended by a stop resumes at the stage it was in when the same command runs again on the same build folder.
 - Own checks: four-state simulation, scan shift simulation on the final netlist, floorplan and scan targets, placement checks, the targets that `signoff` does not measure, the kit update's generated files, the frozen grid and macros, the router's marker map and the routing map.
 
 Open:
-- 62,618 placed cells (run G) against the 50,000 +-10% target of `make check-targets`; the specification's estimate by class is corrected to about 62,500 for the frozen RTL. Nothing is padded or cut for the count.
-- The kit-update ECO: its edit step ran on run G's final database (17,651 swapped, 3,867 decomposed, 3,205 added; setup -0.5 ps at SS after repair on its global route). On run D's database its first route converged in six passes (1 h 44 min at 12 threads; setup -3.5 ps, hold -4.3 ps and 47 slew violations under the updated rules), and its repair round then stopped on `EST-0104`; the round now clears that estimate (shown on the flow's example design, not yet on this one), keeps each routed database, and routes once more after a stop on a pin without an access point (not yet taken). The ECO has no routed database, views or sign-off run on run G's database yet.
-- Release 1.0 is not made: `make signoff` has not yet run as one uninterrupted command to both verdicts. On this machine its route stage takes 3 h 59 min at 15 threads (run G) and the ECO's route about as long, so the whole command takes longer than a working stretch; its stages and steps keep content stamps, and the same command run again on the same build folder resumes where a stop ended it.
-- The route repair's reroute visits the whole block in its first two passes (54 of its 62 minutes in run G), though only 83 nets lost their wires.
+- 62,618 placed cells (run G) against the 50,000 +-10% target of `make check-targets`, and 66,052 after the ECO; the specification's estimate by class is corrected to about 62,500 for the frozen RTL. Three attempts are on record (runs/14-placed-cells.rst): the uBTB at 24 entries, area-oriented mapping (5,294 more cells at placement) and a clock tree without dummy loads (884 fewer, about 61,700 final, not adopted since the count would still miss and the route would have to be made again). Nothing is padded or cut for the count.
+- The kit-update ECO does not sign off yet (run H). Its second repair round buffered a scan-enable net and left the repeater's net of 85 loads unsplit, judged by its placement estimate, and once rerouted its 51 scan-enable pins are over the slew limit at FF (369 ps against 320). Both rounds are used up, and the fix needs a step that repairs the ECO's routed database on its extraction (the split first) and reroutes what it touched, about 1 h 30 min at the reroute's present speed.
+- Release 1.0 is not made, because the ECO does not sign off. `make signoff` ran as one command (run H) on a build folder that its stamps resumed; from an empty build folder the whole command takes about 12 hours on this machine (route stage 3 h 59 min, ECO route 4 h 43 min), longer than a working stretch.
+- The reroutes after a repair visit the whole block in their first two passes: 54 of 62 minutes for 83 nets in run G's route repair, and 75 of 88 minutes for 31 nets in run H's ECO round.
+- The stage stamps do not see flow variables given on make's command line (for example `ABC_AREA=1`), so a build folder used for such a trial must be emptied before a normal run.
 
 ## Tools
 
