@@ -226,7 +226,7 @@ signoff:
 	$(MAKE) place
 	$(MAKE) route
 	$(call FLOW_STAGES,finish)
-	$(MAKE) eco-edit eco-route; echo $$? > $(STATUS_DIR)/eco_route
+	$(MAKE) eco-edit eco-route eco-fix; echo $$? > $(STATUS_DIR)/eco_route
 	$(MAKE) -j2 --no-print-directory signoff-frozen eco-finish-status
 	$(MAKE) eco-signoff
 	$(MAKE) signoff-status
@@ -304,10 +304,14 @@ ECO_THREADS ?= $(ROUTE_THREADS)
 ECO_ROUNDS ?= 2
 ECO_DIR = build/eco
 ECO_RESULTS = $(ECO_DIR)/flow/results/asap7/eyre_bpu/eco
-ECO_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+# The repair of the routed ECO writes its database as a flow variant of its own, eco_fix, from which
+# the final report, the GDS and the views are written.
+ECO_FINAL = $(ECO_DIR)/flow/results/asap7/eyre_bpu/eco_fix
+ECO_ORFS = $(ECO_ORFS_ANY) FLOW_VARIANT=eco
+ECO_FIX_ORFS = $(ECO_ORFS_ANY) FLOW_VARIANT=eco_fix
+ECO_ORFS_ANY = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(abspath $(ECO_DIR)/flow) \
-	FLOW_VARIANT=eco \
 	NUM_CORES=$(ECO_THREADS) \
 	DONT_USE_CELLS='DFFHQx4_ASAP7_75t_* HB*_ASAP7_75t_*' \
 	LAYER_PARASITICS_FILE=$(abspath $(KIT_DIR))/setRC.tcl \
@@ -318,9 +322,12 @@ ECO_SETTINGS = ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_ITERATIONS=300 ECO_SETUP_MARGI
 ECO_ENV = ECO_START_ODB=$(abspath $(ECO_DIR))/start/6_final.odb ECO_START_SDC=$(abspath $(ECO_DIR))/start/6_final.sdc \
 	ECO_KIT_DIR=$(abspath $(KIT_DIR)) ECO_DIR=$(abspath $(ECO_DIR)) $(ECO_SETTINGS)
 
-# Stamps of the ECO's steps: every script of the ECO and of the flow (but the views' own), the settings,
-# the kit update's files and the databases that each step reads.
-ECO_SCRIPTS = $(sort $(wildcard eco/*.tcl) $(filter-out flow/write_views.tcl,$(wildcard flow/*.tcl))) flow/config.mk
+# Stamps of the ECO's steps: every script of the ECO and of the flow (but the views' own, and the
+# repair of the routed ECO, which only its own step and those after it read), the settings, the kit
+# update's files and the databases that each step reads.
+ECO_FIX_SCRIPT = eco/eco_fix.tcl
+ECO_SCRIPTS = $(sort $(filter-out $(ECO_FIX_SCRIPT),$(wildcard eco/*.tcl)) \
+	$(filter-out flow/write_views.tcl,$(wildcard flow/*.tcl))) flow/config.mk
 KIT_FILES = $(addprefix $(KIT_DIR)/,banned_cells.txt replacements.tcl setRC.tcl rcx_patterns.rules)
 ECO_VALUES = --value "openroad=$(OPENROAD_VERSION)" --value "threads=$(ECO_THREADS)" --value "settings=$(ECO_SETTINGS)"
 ECO_EDIT_OUT = $(ECO_DIR)/start/6_final.odb $(ECO_DIR)/start/6_final.sdc $(ECO_RESULTS)/eco_1_edit.odb $(ECO_RESULTS)/eco_1_edit.sdc
@@ -329,14 +336,19 @@ ECO_EDIT_STAMP = --stamp $(ECO_DIR)/edit.stamp $(ECO_VALUES) \
 ECO_ROUTE_OUT = $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
 ECO_ROUTE_STAMP = --stamp $(ECO_DIR)/route.stamp $(ECO_VALUES) \
 	$(call step-inputs,$(ECO_EDIT_OUT) $(ECO_SCRIPTS) $(KIT_FILES)) $(call step-outputs,$(ECO_ROUTE_OUT))
-ECO_VIEWS_OUT = $(addprefix $(ECO_RESULTS)/,6_final.odb 6_final.gds 6_final.spef 6_final.sdc)
+ECO_FIX_OUT = $(ECO_FINAL)/6_1_fill.odb $(ECO_FINAL)/6_1_fill.sdc
+ECO_FIX_STAMP = --stamp $(ECO_DIR)/fix.stamp $(ECO_VALUES) --value "fix=$(ECO_FIX_SETTINGS)" \
+	$(call step-inputs,$(ECO_ROUTE_OUT) $(ECO_DIR)/start/6_final.odb $(ECO_SCRIPTS) $(ECO_FIX_SCRIPT) $(KIT_FILES)) \
+	$(call step-outputs,$(ECO_FIX_OUT))
+ECO_VIEWS_OUT = $(addprefix $(ECO_FINAL)/,6_final.odb 6_final.gds 6_final.spef 6_final.sdc)
 ECO_VIEWS_STAMP = --stamp $(ECO_DIR)/final.stamp $(ECO_VALUES) \
-	$(call step-inputs,$(ECO_ROUTE_OUT) $(ECO_SCRIPTS) $(KIT_FILES)) $(call step-outputs,$(ECO_VIEWS_OUT))
+	$(call step-inputs,$(ECO_FIX_OUT) $(ECO_SCRIPTS) $(KIT_FILES)) $(call step-outputs,$(ECO_VIEWS_OUT))
 
-.PHONY: eco eco-edit eco-route eco-views eco-edit-run eco-route-run eco-views-run
+.PHONY: eco eco-edit eco-route eco-fix eco-views eco-edit-run eco-route-run eco-fix-run eco-views-run
 eco:
 	$(MAKE) eco-edit
 	$(MAKE) eco-route
+	$(MAKE) eco-fix
 	$(MAKE) eco-views
 	$(MAKE) views-eco
 
@@ -357,26 +369,39 @@ eco-route: kit-update
 eco-route-run:
 	$(ECO_ENV) $(ECO_ORFS) run RUN_SCRIPT=$(abspath eco/eco_route.tcl) RUN_LOG_NAME_STEM=eco_route
 
+# Repair of the routed ECO on its own extraction, split of slow nets first, and a reroute of what it
+# touched (eco/eco_fix.tcl); about 1.5 hours a round, the detailed route alone like the route's.
+ECO_FIX_ROUNDS ?= 2
+ECO_FIX_SETTINGS = ECO_FIX_ROUNDS=$(ECO_FIX_ROUNDS)
+eco-fix: kit-update
+	$(call STEP,eco-fix,$(ECO_FIX_STAMP),$(MAKE) --no-print-directory eco-fix-run)
+
+eco-fix-run:
+	mkdir -p $(ECO_FINAL)
+	$(ECO_ENV) $(ECO_FIX_SETTINGS) ECO_ROUTED_ODB=$(abspath $(ECO_RESULTS))/6_1_fill.odb \
+		ECO_ROUTED_SDC=$(abspath $(ECO_RESULTS))/6_1_fill.sdc \
+		$(ECO_FIX_ORFS) run RUN_SCRIPT=$(abspath $(ECO_FIX_SCRIPT)) RUN_LOG_NAME_STEM=eco_fix
+
 # The final report extracts again with RCX_RULES and reads the layer RC from LAYER_PARASITICS_FILE.
 eco-views: kit-update
 	$(call STEP,eco-views,$(ECO_VIEWS_STAMP),$(MAKE) --no-print-directory eco-views-run)
 
 # The GDS is merged from the report's DEF, so the two run one after the other also under make -j.
 eco-views-run:
-	$(ECO_ORFS) do-6_report
-	$(ECO_ORFS) do-gds
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_FIX_ORFS) do-6_report
+	$(ECO_FIX_ORFS) do-gds
+	cp $(ECO_FINAL)/6_1_fill.sdc $(ECO_FINAL)/6_final.sdc
 
 # Hand-off views of the ECO database, as make views writes them for the frozen one
 .PHONY: views-eco
 # The folder is given whole, because the flow's make, which writes the timing models, runs in FLOW_HOME.
 views-eco:
-	$(MAKE) views VIEW_DIR=$(abspath $(ECO_DIR))/views FLOW_RESULTS=$(ECO_RESULTS) FINAL_ODB=$(ECO_RESULTS)/6_final.odb
+	$(MAKE) views VIEW_DIR=$(abspath $(ECO_DIR))/views FLOW_RESULTS=$(ECO_FINAL) FINAL_ODB=$(ECO_FINAL)/6_final.odb
 
 # FROZEN GRID AND MACROS
 # What [frozen] cannot tell from the rerouted signals: the grid's shapes on every layer and the
 # macros' places and orientations.
-ECO_ODB = $(ECO_RESULTS)/6_final.odb
+ECO_ODB = $(ECO_FINAL)/6_final.odb
 
 .PHONY: check-frozen-grid check-frozen-grid-bad eco-targets eco-signoff
 check-frozen-grid:

@@ -5,8 +5,8 @@ patience = 4
 # The ECO works on the frozen routed database, so synthesis is the frozen design's.
 [files]
 synth = "build/flow/results/asap7/eyre_bpu/base/1_2_yosys.v"
-odb = "build/eco/flow/results/asap7/eyre_bpu/eco/6_final.odb"
-gds = "build/eco/flow/results/asap7/eyre_bpu/eco/6_final.gds"
+odb = "build/eco/flow/results/asap7/eyre_bpu/eco_fix/6_final.odb"
+gds = "build/eco/flow/results/asap7/eyre_bpu/eco_fix/6_final.gds"
 
 # FROZEN
 # Signals are rerouted on M2 to M7, so only the layers above them are held here. The grid's shapes on
