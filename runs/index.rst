@@ -225,3 +225,12 @@ The layout picture ``layout.png`` is written by ``make picture`` from the newest
      - 0 at the ECO's global route
      - 0 router violations after the ECO's route (8 passes) and its reroute (6 passes); 51 pins over the slew limit at FF
      - 66,052 after the ECO (3,438 added); 0 banned left
+   * - `run I, repair of the routed ECO <16-eco-fix.rst>`_
+     - 4817f82, f5d3d4f
+     - ECO repaired on its extraction and rerouted; final report and views; sign-off not run
+     - +15.3 at SS on the ECO's extraction
+     - 0
+     - +4.5 ps at FF on the ECO's extraction
+     - 0 (incremental)
+     - 0 router violations after 7 passes; 0 slew violations on the ECO's extraction
+     - 66,059 after the ECO; 0 banned left

@@ -11,7 +11,8 @@ The design is **not signed off**, and release 1.0 is not made.
 Run H ([runs/15-release.rst](runs/15-release.rst)), the release run, is `make signoff` of commit 5d3e96f, resumed by its stamps on the build folder that runs F and G had built from the same files.
 In it the frozen level gave `SIGNOFF PASS eyre_bpu: 30 passed; not applicable: frozen, antenna, rebuilt, levels`, with every figure as in run G and the views, the four-state simulation and the scan shift passing.
 The kit-update ECO routed to zero router violations with no banned instance left and setup and hold met under the updated rules (+14.9 ps at SS, +5.0 ps hold at FF by the flow's extraction), but 51 scan-enable pins of one net of 85 loads stay over the slew limit at FF (369 ps against 320), because the ECO's last repair round buffered that net and split it only by its placement estimate.
-The ECO's sign-off run (`signoff/eyre_bpu_eco.toml`) therefore fails its electrical check on those pins (51 at SS, 30 at TT, 44 at FF) and its record check (no recorded run of the ECO yet): `SIGNOFF FAIL eyre_bpu_eco (not signed off): 29 passed; failed: electrical, record`. The slew miss stands in [signoff/pending](signoff/pending) with its figure and cause.
+Run I ([runs/16-eco-fix.rst](runs/16-eco-fix.rst)) then ran the new step `make eco-fix` of commit f5d3d4f on that routed ECO: it split the net into four on the extraction, rerouted 12 nets, and the ECO's extraction reads 0 slew violations, setup +15.3 ps at SS and hold +4.5 ps at FF (the flow's final report: +15.34 ps, 0 slew violations). The ECO's sign-off run has not been run on that database yet, so the ECO is still not signed off.
+In run H the ECO's sign-off run (`signoff/eyre_bpu_eco.toml`) failed its electrical check on those pins (51 at SS, 30 at TT, 44 at FF) and its record check (no recorded run of the ECO yet): `SIGNOFF FAIL eyre_bpu_eco (not signed off): 29 passed; failed: electrical, record`. The slew miss stands in [signoff/pending](signoff/pending) with its figure and cause.
 `make check-targets` also misses the placed-cell count at both levels (62,618 in the frozen database, 66,052 after the ECO, against 50,000 +-10%); three attempts on it are on record ([runs/14-placed-cells.rst](runs/14-placed-cells.rst)), and it stands in [signoff/pending](signoff/pending) with its best figure and cause.
 
 ## Targets and results
@@ -20,7 +21,7 @@ Layout and sign-off figures of the frozen level come from run G ([runs/13-run-g.
 Runs E and D of the same RTL are the passes before ([runs/11-run-e.rst](runs/11-run-e.rst), [runs/10-run-d.rst](runs/10-run-d.rst)).
 Timing, power and IR figures rest on the macros' typical-only views (derated by 10%) and are estimates in that respect.
 The kit-update ECO's figures come from its route and its sign-off run in run H ([runs/15-release.rst](runs/15-release.rst)).
-CI on a clean clone of commit 5486e48 with an empty HOME passed 9 of 9 steps in 25 minutes, with nothing else running; the later commits change documents, run records, the pending row, `make trial-cts` and its script, and the make targets of the ECO's views and sign-off, none of which CI runs.
+CI on a clean clone of commit f5d3d4f with an empty HOME passed 9 of 9 steps (`.ci/run`, beside the ECO's views); the later commits change documents and run records only.
 
 | target | specification | measured | from |
 |---|---|---|---|
@@ -66,8 +67,8 @@ Closed:
 
 Open:
 - 62,618 placed cells (run G) against the 50,000 +-10% target of `make check-targets`, and 66,052 after the ECO; the specification's estimate by class is corrected to about 62,500 for the frozen RTL. Three attempts are on record (runs/14-placed-cells.rst): the uBTB at 24 entries, area-oriented mapping (5,294 more cells at placement) and a clock tree without dummy loads (884 fewer, about 61,700 final, not adopted since the count would still miss and the route would have to be made again). Nothing is padded or cut for the count.
-- The kit-update ECO does not sign off yet (run H). Its second repair round buffered a scan-enable net and left the repeater's net of 85 loads unsplit, judged by its placement estimate, and once rerouted its 51 scan-enable pins are over the slew limit at FF (369 ps against 320). Both rounds are used up, and the fix needs a step that repairs the ECO's routed database on its extraction (the split first) and reroutes what it touched, about 1 h 30 min at the reroute's present speed.
-- Release 1.0 is not made, because the ECO does not sign off. `make signoff` ran as one command (run H) on a build folder that its stamps resumed; from an empty build folder the whole command takes about 12 hours on this machine (route stage 3 h 59 min, ECO route 4 h 43 min), longer than a working stretch.
+- The kit-update ECO is not signed off. Run I's `make eco-fix` cleared the slew miss on the ECO's extraction (0 violations), but the ECO's sign-off run with `--record`, its targets, grid check and scan shift on the repaired database have not been run. In run H: Its second repair round buffered a scan-enable net and left the repeater's net of 85 loads unsplit, judged by its placement estimate, and once rerouted its 51 scan-enable pins are over the slew limit at FF (369 ps against 320). `make eco-fix` is that step (2 h 7 min in run I, one round).
+- Release 1.0 is not made, because the ECO does not sign off. `make signoff` ran as one command (run H) on a build folder that its stamps resumed; from an empty build folder the whole command takes about 14 hours on this machine (route stage 3 h 59 min, ECO route 4 h 43 min, ECO repair 2 h 7 min), longer than a working stretch.
 - The reroutes after a repair visit the whole block in their first two passes: 54 of 62 minutes for 83 nets in run G's route repair, and 75 of 88 minutes for 31 nets in run H's ECO round.
 - The stage stamps do not see flow variables given on make's command line (for example `ABC_AREA=1`), so a build folder used for such a trial must be emptied before a normal run.
 
@@ -102,6 +103,7 @@ It prints `N passed, N failed`.
 | `make maps` | the routing map of the final database and the IR maps of the last sign-off run into `runs/` |
 | `make kit-update`, `make check-kit-update` | the updated kit from the installed one into `build/eco/kit`, and its check |
 | `make eco` | the kit-update ECO on a copy of the final database, with its views, into `build/eco` |
+| `make eco-fix` | repair of the routed ECO on its extraction, slow nets split first, and a reroute of what it touched, into the flow variant `eco_fix` |
 | `make eco-signoff` | the grid check, the targets and the sign-off run of the ECO (`signoff/eyre_bpu_eco.toml`) |
 | `make signoff` | the flow to GDS, the ECO's edit and route, then the views, the whole sign-off run and the own checks beside the ECO's final report and views, then the ECO's sign-off; every verdict is kept in `build/status` |
 
@@ -110,7 +112,7 @@ Before and after every run of flow stages, `scripts/flow_stamps.py` compares and
 Each stamp includes the one of the stage before, so the first changed stage and all later ones are deleted and rerun, while the results of the others get new dates and stay (only the GDS merge repeats on every `finish`, as OpenROAD-flow-scripts has it).
 A results folder from before the stamps is deleted in full by its first run, unless `python3 scripts/flow_stamps.py --threads 8 record build/flow/results/asap7/eyre_bpu/base` adopts it, which is correct only if its results come from the checked-out files.
 The clock tree, the global route and the detailed route record their stamps one by one, so that a run stopped in the router keeps the tree and the global route.
-The scripted steps outside the flow's stages (`make views`, `make eco-edit`, `make eco-route`, `make eco-views`) keep a stamp of their own through `scripts/step_stamps.py`: the content of the databases they read, the ECO's and the flow's scripts, the kit update's files, the settings, the thread count and the OpenROAD version. A step runs again when one of these changes or an output is missing.
+The scripted steps outside the flow's stages (`make views`, `make eco-edit`, `make eco-route`, `make eco-fix`, `make eco-views`) keep a stamp of their own through `scripts/step_stamps.py`: the content of the databases they read, the ECO's and the flow's scripts, the kit update's files, the settings, the thread count and the OpenROAD version. A step runs again when one of these changes or an output is missing.
 `make check-stamps` tests both scripts, and `make check-stamps-bad` shows each test failing on a planted fault.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from committed files.
