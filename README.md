@@ -67,7 +67,7 @@ Closed:
 
 Open:
 - 62,618 placed cells (run G) against the 50,000 +-10% target of `make check-targets`, and 66,052 after the ECO; the specification's estimate by class is corrected to about 62,500 for the frozen RTL. Three attempts are on record (runs/14-placed-cells.rst): the uBTB at 24 entries, area-oriented mapping (5,294 more cells at placement) and a clock tree without dummy loads (884 fewer, about 61,700 final, not adopted since the count would still miss and the route would have to be made again). Nothing is padded or cut for the count.
-- The kit-update ECO is not signed off. Run I's `make eco-fix` cleared the slew miss on the ECO's extraction (0 violations), but the ECO's sign-off run with `--record`, its targets, grid check and scan shift on the repaired database have not been run. In run H: Its second repair round buffered a scan-enable net and left the repeater's net of 85 loads unsplit, judged by its placement estimate, and once rerouted its 51 scan-enable pins are over the slew limit at FF (369 ps against 320). `make eco-fix` is that step (2 h 7 min in run I, one round).
+- The kit-update ECO is not signed off. Run I's `make eco-fix` cleared the slew miss on the ECO's extraction (0 violations), but the ECO's sign-off run with `--record`, its targets, grid check and scan shift on the repaired database have not been run. In run H its second repair round had buffered a scan-enable net and left the repeater's net of 85 loads unsplit, judged by its placement estimate, and once rerouted its 51 scan-enable pins were over the slew limit at FF (369 ps against 320); `make eco-fix` repairs the routed database on its extraction, split first (2 h 7 min in run I, one round).
 - Release 1.0 is not made, because the ECO does not sign off. `make signoff` ran as one command (run H) on a build folder that its stamps resumed; from an empty build folder the whole command takes about 14 hours on this machine (route stage 3 h 59 min, ECO route 4 h 43 min, ECO repair 2 h 7 min), longer than a working stretch.
 - The reroutes after a repair visit the whole block in their first two passes: 54 of 62 minutes for 83 nets in run G's route repair, and 75 of 88 minutes for 31 nets in run H's ECO round.
 - The stage stamps do not see flow variables given on make's command line (for example `ABC_AREA=1`), so a build folder used for such a trial must be emptied before a normal run.
