@@ -18,3 +18,22 @@ eyre_bpu,setup_slack_ns,0.005682
 eyre_bpu,synth_cells,56907
 eyre_bpu,timed_endpoints,56012
 eyre_bpu,wire_length_um,533911
+eyre_bpu_eco,bench_cycles,556
+eyre_bpu_eco,bench_override_penalty_s3,2
+eyre_bpu_eco,bench_override_penalty_s4,3
+eyre_bpu_eco,bench_redirect_latency,5
+eyre_bpu_eco,bench_targets,550
+eyre_bpu_eco,bench_updates,3
+eyre_bpu_eco,cell_area_um2,9895.34
+eyre_bpu_eco,core_area_um2,36691.9
+eyre_bpu_eco,die_area_um2,38379.2
+eyre_bpu_eco,excepted_endpoints,0
+eyre_bpu_eco,exceptions,1
+eyre_bpu_eco,fetch_rate,1
+eyre_bpu_eco,hold_slack_ns,0.004531
+eyre_bpu_eco,period_ns,1.111
+eyre_bpu_eco,power_mw,152.411
+eyre_bpu_eco,setup_slack_ns,0.01534
+eyre_bpu_eco,synth_cells,56907
+eyre_bpu_eco,timed_endpoints,56012
+eyre_bpu_eco,wire_length_um,540058
