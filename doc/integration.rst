@@ -274,7 +274,7 @@ Known limits
 
 * The macros' Liberty views are typical-only. Their instances carry a 10% derate, and figures that depend on them (macro paths, macro power and the IR drop around the macros) are estimates.
 * Figures that the core computes from the LEF abstract and the Liberty model are estimates. Flat timing with the block's netlist and SPEF is the reference.
-* The frozen block gives SIGNOFF PASS on the final database of run G, and again in the release run (run H). Its views here are written from that database.
-* The block is not released. The kit-update ECO is routed with no banned instance left, but one scan-enable net of 85 loads stays over the slew limit at FF after its last repair round, so the ECO did not sign off in run H. ``make eco-fix`` (run I) split that net and rerouted it, and the ECO's extraction then reads no slew violation, but the ECO's sign-off run on the repaired database has not been run. Its views are written in ``build/eco/views`` from that database for trial integration only.
+* Both databases are those of release 1.0 (run J). The frozen block and the kit-update ECO each give SIGNOFF PASS, and the views here are written from their final databases (``build/views`` and ``build/eco/views``).
+* The ECO database carries no banned cell and keeps the frozen outline, pins, macro placement and power grid, so it can replace the frozen block in place.
 * The ECO's views are extracted with the updated rules (10% more capacitance on M1 to M7), and the frozen database's views with the kit's installed rules. The chip must time the block with the rules of the kit that it is built with.
 * The placed-cell count misses its target at both levels and stays in the repository's pending list (``signoff/pending``) with its figure and three attempts.

@@ -234,3 +234,12 @@ The layout picture ``layout.png`` is written by ``make picture`` from the newest
      - 0 (incremental)
      - 0 router violations after 7 passes; 0 slew violations on the ECO's extraction
      - 66,059 after the ECO; 0 banned left
+   * - `run J: release 1.0, make signoff from an empty build folder <17-release.rst>`_
+     - 4817f82, 22685a2 (sign-off at 10000d7)
+     - frozen and ECO: final databases, views, SIGNOFF PASS eyre_bpu and eyre_bpu_eco
+     - +8.38 on the frozen route, +15.3 at SS at the ECO's sign-off
+     - 0
+     - +4.5 ps at FF at the ECO's sign-off
+     - 0 at global route
+     - 0 router violations after every route; sign-off DRC pass at both levels
+     - 62,618 frozen, 66,059 after the ECO (check-targets misses 50,000 +-10%); 0 banned left
