@@ -23,7 +23,7 @@ The figures come from run J: the flow and the ECO built from an empty folder at 
 Runs G, H and I had given the same flow and ECO figures ([runs/13-run-g.rst](runs/13-run-g.rst), [runs/15-release.rst](runs/15-release.rst), [runs/16-eco-fix.rst](runs/16-eco-fix.rst)).
 They are timed by `signoff` at SS, TT and FF with 5% OCV, 35 ps of setup and 8 ps of hold uncertainty, the ECO with the updated extraction rules.
 Timing, power and IR figures rest on the macros' typical-only views (derated by 10%) and are estimates in that respect.
-CI on a clean clone of commit f5d3d4f with an empty HOME passed 9 of 9 steps (`.ci/run`); the later commits change documents, run records, the sign-off record and the pending list only.
+CI on a clean clone of commit f73688e with an empty HOME passed 9 of 9 steps in 14 minutes (`.ci/run`).
 
 | target | specification | frozen level, run J | kit-update ECO, run J |
 |---|---|---|---|
