@@ -30,20 +30,40 @@ early:
 check-fourstate:
 	scripts/check_fourstate.sh
 
+TARGETS_SYNTH ?= $(FLOW_RESULTS)/1_synth.odb
 TARGETS_START ?= $(FLOW_RESULTS)/2_floorplan.odb
 TARGETS_ODB ?= $(FLOW_RESULTS)/3_6_place_repair_timing.odb
 TARGETS_BENCH ?= build/signoff_bench/report.json
 
 TARGETS_BANNED_MAX ?=
 
-check-targets: build/eco/kit/banned_cells.txt
-	START_ODB=$(TARGETS_START) ODB=$(TARGETS_ODB) BENCH_REPORT=$(TARGETS_BENCH) BANNED_CELLS=$< \
-		BANNED_MAX=$(TARGETS_BANNED_MAX) openroad -exit -no_init scripts/check_targets.tcl
+# Placed cells as the specification's Size section corrects the estimate: the frozen level by class,
+# and the ECO with the helper cells of the kit update's decompositions on top.
+PLACED_ESTIMATE = 62500
+PLACED_ESTIMATE_ECO = 65700
+TARGETS_ESTIMATE ?= $(PLACED_ESTIMATE)
 
-# A bench report with a six-cycle redirect must fail the targets
-check-targets-bad: build/eco/kit/banned_cells.txt
-	! START_ODB=$(TARGETS_START) ODB=$(TARGETS_ODB) BENCH_REPORT=tests/cases/bench_report_slow.json BANNED_CELLS=$< \
+TARGETS_ENV = SYNTH_ODB=$(TARGETS_SYNTH) START_ODB=$(TARGETS_START) ODB=$(TARGETS_ODB) BANNED_CELLS=build/eco/kit/banned_cells.txt
+
+check-targets: build/eco/kit/banned_cells.txt
+	$(TARGETS_ENV) BENCH_REPORT=$(TARGETS_BENCH) PLACED_ESTIMATE=$(TARGETS_ESTIMATE) BANNED_MAX=$(TARGETS_BANNED_MAX) \
 		openroad -exit -no_init scripts/check_targets.tcl
+
+# A bench report with a six-cycle redirect must fail the redirect latency, and the requirements'
+# uncorrected 50,000 must fail the placed cells of the database.
+TARGETS_BAD_DIR = build/targets_bad
+
+check-targets-bad: build/eco/kit/banned_cells.txt
+	mkdir -p $(TARGETS_BAD_DIR)
+	! $(TARGETS_ENV) BENCH_REPORT=tests/cases/bench_report_slow.json PLACED_ESTIMATE=$(TARGETS_ESTIMATE) \
+		openroad -exit -no_init scripts/check_targets.tcl > $(TARGETS_BAD_DIR)/slow_redirect.txt
+	grep "redirect latency .* FAIL$$" $(TARGETS_BAD_DIR)/slow_redirect.txt
+	! grep -v "^redirect latency" $(TARGETS_BAD_DIR)/slow_redirect.txt | grep -q "FAIL$$"
+	! $(TARGETS_ENV) BENCH_REPORT=$(TARGETS_BENCH) PLACED_ESTIMATE=50000 \
+		openroad -exit -no_init scripts/check_targets.tcl > $(TARGETS_BAD_DIR)/uncorrected_estimate.txt
+	grep "^placed cells .* FAIL$$" $(TARGETS_BAD_DIR)/uncorrected_estimate.txt
+	! grep -v "^placed cells" $(TARGETS_BAD_DIR)/uncorrected_estimate.txt | grep -q "FAIL$$"
+	@echo "check-targets refused the six-cycle redirect and the uncorrected estimate"
 
 SCAN_ODB ?= $(FLOW_RESULTS)/3_6_place_repair_timing.odb
 SCAN_REPORT ?= $(FLOW_BUILD)/reports/asap7/eyre_bpu/$(FLOW_VARIANT)/scan_chains.txt
@@ -322,12 +342,13 @@ ECO_SETTINGS = ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_ITERATIONS=300 ECO_SETUP_MARGI
 ECO_ENV = ECO_START_ODB=$(abspath $(ECO_DIR))/start/6_final.odb ECO_START_SDC=$(abspath $(ECO_DIR))/start/6_final.sdc \
 	ECO_KIT_DIR=$(abspath $(KIT_DIR)) ECO_DIR=$(abspath $(ECO_DIR)) $(ECO_SETTINGS)
 
-# Stamps of the ECO's steps: every script of the ECO and of the flow (but the views' own, and the
-# repair of the routed ECO, which only its own step and those after it read), the settings, the kit
-# update's files and the databases that each step reads.
+# Stamps of the ECO's steps: the scripts that each step runs or sources, the settings, the kit update's
+# files and the databases that each step reads. The repair of the routed ECO has a script of its own,
+# which only its own step reads, and the final report's hooks are read by the views step alone.
 ECO_FIX_SCRIPT = eco/eco_fix.tcl
-ECO_SCRIPTS = $(sort $(filter-out $(ECO_FIX_SCRIPT),$(wildcard eco/*.tcl)) \
-	$(filter-out flow/write_views.tcl,$(wildcard flow/*.tcl))) flow/config.mk
+ECO_SCRIPTS = eco/eco_util.tcl eco/eco_edit.tcl eco/eco_route.tcl eco/tile_edge_pins.py flow/grt_pre.tcl \
+	flow/grt_post.tcl flow/split_nets.tcl flow/vt_swap.tcl flow/extract_route.tcl flow/config.mk
+ECO_REPORT_SCRIPTS = flow/final_report.tcl flow/final_report_corners.tcl flow/config.mk
 KIT_FILES = $(addprefix $(KIT_DIR)/,banned_cells.txt replacements.tcl setRC.tcl rcx_patterns.rules)
 ECO_VALUES = --value "openroad=$(OPENROAD_VERSION)" --value "threads=$(ECO_THREADS)" --value "settings=$(ECO_SETTINGS)"
 ECO_EDIT_OUT = $(ECO_DIR)/start/6_final.odb $(ECO_DIR)/start/6_final.sdc $(ECO_RESULTS)/eco_1_edit.odb $(ECO_RESULTS)/eco_1_edit.sdc
@@ -342,7 +363,7 @@ ECO_FIX_STAMP = --stamp $(ECO_DIR)/fix.stamp $(ECO_VALUES) --value "fix=$(ECO_FI
 	$(call step-outputs,$(ECO_FIX_OUT))
 ECO_VIEWS_OUT = $(addprefix $(ECO_FINAL)/,6_final.odb 6_final.gds 6_final.spef 6_final.sdc)
 ECO_VIEWS_STAMP = --stamp $(ECO_DIR)/final.stamp $(ECO_VALUES) \
-	$(call step-inputs,$(ECO_FIX_OUT) $(ECO_SCRIPTS) $(KIT_FILES)) $(call step-outputs,$(ECO_VIEWS_OUT))
+	$(call step-inputs,$(ECO_FIX_OUT) $(ECO_REPORT_SCRIPTS) $(KIT_FILES)) $(call step-outputs,$(ECO_VIEWS_OUT))
 
 .PHONY: eco eco-edit eco-route eco-fix eco-views eco-edit-run eco-route-run eco-fix-run eco-views-run
 eco:
@@ -421,7 +442,8 @@ check-frozen-grid-bad:
 # No banned instance may be left. The RTL is the frozen design's, so the redirect latency is read
 # from the frozen level's bench.
 eco-targets:
-	$(MAKE) check-targets TARGETS_ODB=$(ECO_ODB) TARGETS_BANNED_MAX=0 TARGETS_BENCH=build/signoff/eyre_bpu/report.json
+	$(MAKE) check-targets TARGETS_ODB=$(ECO_ODB) TARGETS_BANNED_MAX=0 TARGETS_ESTIMATE=$(PLACED_ESTIMATE_ECO) \
+		TARGETS_BENCH=build/signoff/eyre_bpu/report.json
 
 eco-signoff:
 	mkdir -p $(STATUS_DIR)

@@ -1,6 +1,8 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
+set eco_scripts [file dirname [file normalize [info script]]]
+
 set eco_started [clock seconds]
 set step_started $eco_started
 set rerouted {}
@@ -101,9 +103,40 @@ proc extract {rules spef} {
   }
 }
 
-# A router on a routed block can stop on a pin without an access point (DRT-1231) on a net that the
-# repair did not touch. Such nets lose their wires too, and the route runs once more; a second stop
-# fails the step. This path has not yet been taken on this design.
+# Wires that the router itself would refuse on a routed block: in its first iterations it cuts every
+# kept wire at the edges of its tiles, and a cut that falls on a pin of the net needs an access point of
+# that pin in the same tile (DRT-1231). In run J the D pin of a return-stack flop began 4 nm west of
+# such an edge, and its net's M2 wire from the ECO's first route reached it from the west. Such nets
+# lose their wires before every route here, so that they are routed again.
+proc destroy_wires_at_tile_edges {round} {
+  set odb $::env(ECO_DIR)/tile_edges_$round.odb
+  set list $::env(ECO_DIR)/tile_edges_$round.txt
+  write_db $odb
+  exec env EDGE_ODB=$odb EDGE_NETS=$list openroad -exit -no_init -python $::eco_scripts/tile_edge_pins.py \
+    >@ stdout 2>@ stderr
+  set block [ord::get_db_block]
+  set handle [open $list]
+  set names [split [string trim [read $handle]] "\n"]
+  close $handle
+  set destroyed 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "tile edges: net $name is not found"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+    dict set ::rerouted $name 1
+  }
+  file delete $odb
+  puts "ECO route $round: wires of $destroyed nets destroyed at tile edges on their own pins"
+}
+
+# A route can still stop on a pin without an access point (DRT-1231). The nets of such pins then lose
+# their wires too, and the route runs once more; a second stop fails the step.
 proc pins_without_access {} {
   set stem eco_route
   if {[info exists ::env(RUN_LOG_NAME_STEM)]} {
@@ -125,6 +158,7 @@ proc pins_without_access {} {
 }
 
 proc route {round} {
+  destroy_wires_at_tile_edges $round
   set options [list -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt -drc_report_iter_step 5 -verbose 1]
   if {[catch {detailed_route {*}$options} message]} {
     set pins [pins_without_access]
@@ -145,7 +179,8 @@ proc route {round} {
       }
       dict set ::rerouted [[$iterm getNet] getName] 1
     }
-    puts "ECO route $round stopped on [llength $pins] pins without access point: wires of $destroyed nets destroyed, routed again"
+    utl::warn FLW 942 "ECO route $round stopped on [llength $pins] pins without access point: wires of $destroyed\
+      nets destroyed, routed again. The result of this route depends on how far the router had got."
     detailed_route {*}$options
   }
   filler_placement $::env(FILL_CELLS)

@@ -97,6 +97,7 @@ export EYRE_VT_ROUNDS = 6
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report_corners.tcl
 
 # CLOCK TREE
 export EYRE_SDC = $(SDC_FILE)

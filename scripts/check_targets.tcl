@@ -1,5 +1,6 @@
-# Targets that signoff does not measure, read from the floorplan and a later database.
-# openroad -exit -no_init scripts/check_targets.tcl with START_ODB, ODB, BENCH_REPORT and BANNED_CELLS set.
+# Targets that signoff does not measure, read from synthesis, the floorplan and a later database.
+# openroad -exit -no_init scripts/check_targets.tcl with SYNTH_ODB, START_ODB, ODB, PLACED_ESTIMATE,
+# BENCH_REPORT and BANNED_CELLS set.
 package require json
 
 set failures 0
@@ -62,12 +63,38 @@ proc load {path} {
 }
 
 # STARTING UTILIZATION AND OUTLINE
+# The floorplan starts from the synthesized netlist, whose flops all become scan flops there, so each
+# DFFHQN counts with the area of its SDFH twin. Synthesis's buffers count too, although the floorplan
+# removes them before placement.
 set block [load $::env(START_ODB)]
 set core [$block getCoreArea]
 set width [$core dx]
 set height [$core dy]
-set start [expr {100.0 * ([area_of $block [std_cells $block]] + [area_of $block [macros_of $block]]) / [core_area $block]}]
+set core_um2 [core_area $block]
+set floorplan_cells [expr {[area_of $block [std_cells $block]] + [area_of $block [macros_of $block]]}]
+
+set synthesized [load $::env(SYNTH_ODB)]
+set synthesized_area [area_of $synthesized [macros_of $synthesized]]
+set dbu [$synthesized getDbUnitsPerMicron]
+set scan_flops 0
+foreach inst [std_cells $synthesized] {
+  set master [$inst getMaster]
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive flavor]} {
+    set twin [[$master getLib] findMaster SDFHx${drive}_ASAP7_75t_$flavor]
+    if {$twin eq "NULL"} {
+      error "no scan twin for [$master getName]"
+    }
+    set master $twin
+    incr scan_flops
+  }
+  set synthesized_area [expr {$synthesized_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+if {$scan_flops == 0} {
+  error "no flops in $::env(SYNTH_ODB)"
+}
+set start [expr {100.0 * $synthesized_area / $core_um2}]
 result "starting utilization" [format "%.1f%%" $start] "53% +-2" [expr {abs($start - 53.0) <= 2.0}]
+result "  after buffer removal" [format "%.1f%%" [expr {100.0 * $floorplan_cells / $core_um2}]] "recorded" 1
 set aspect [expr {double($width) / $height}]
 result "aspect (width/height)" [format "%.3f" $aspect] "1.30 +-0.05" [expr {abs($aspect - 1.3) <= 0.05}]
 
@@ -105,7 +132,13 @@ foreach inst $cells {
 }
 set share [expr {100.0 * $slvt / $count}]
 result "SLVT share" [format "%.1f%%" $share] "35% at most" [expr {$share <= 35.0}]
-result "placed cells" $count "50,000 +-10%" [expr {abs($count - 50000) <= 5000}]
+# The specification's corrected estimate of the level; the requirements estimated about 50,000.
+set estimate $::env(PLACED_ESTIMATE)
+if {![string is integer -strict $estimate] || $estimate <= 0} {
+  error "PLACED_ESTIMATE '$estimate' is not a cell count"
+}
+result "placed cells" $count "$estimate +-10%" [expr {abs($count - $estimate) <= 0.1 * $estimate}]
+result "  requirements' estimate" [format "%+.1f%%" [expr {100.0 * ($count - 50000) / 50000}]] "about 50000" 1
 if {[info exists ::env(BANNED_MAX)] && $::env(BANNED_MAX) ne ""} {
   result "banned by kit update" $banned "$::env(BANNED_MAX) at most" [expr {$banned <= $::env(BANNED_MAX)}]
 } else {
