@@ -106,11 +106,18 @@ trial-cts:
 PICTURE_ODB ?= $(lastword $(wildcard $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/6_final.odb))
 PICTURE ?= runs/layout.png
 
-.PHONY: picture
+PICTURE_REFERENCE ?=
+
+.PHONY: picture picture-eco
 picture:
 	mkdir -p build/picture
-	ODB=$(PICTURE_ODB) DUMP=build/picture/boxes.csv openroad -exit -no_init scripts/placement_dump.tcl
+	ODB=$(PICTURE_ODB) REFERENCE_ODB=$(PICTURE_REFERENCE) DUMP=build/picture/boxes.csv openroad -exit -no_init \
+		scripts/placement_dump.tcl
 	python3 scripts/placement_picture.py build/picture/boxes.csv $(PICTURE)
+
+# The ECO's final database, with the cells that the ECO added, swapped or moved in magenta
+picture-eco:
+	$(MAKE) picture PICTURE_ODB=$(ECO_ODB) PICTURE_REFERENCE=$(FROZEN_ODB) PICTURE=runs/layout_eco.png
 
 # ROUTING AND IR MAPS
 # Track usage of the detailed route in 5 um tiles, and the static drop of the last sign-off run.
@@ -206,6 +213,7 @@ step-outputs = $(foreach file,$(1),--output $(file))
 # GDS, LEF abstract, netlist, SPEF, SDC by mode and one Liberty timing model per corner, each corner
 # in a session of its own.
 VIEW_DIR = build/views
+VIEW_LEVEL = eyre_bpu
 VIEW_FILES = eyre_bpu.gds eyre_bpu.spef eyre_bpu_slow.lib eyre_bpu_typical.lib eyre_bpu_fast.lib eyre_bpu.lef \
 	eyre_bpu.v eyre_bpu_func.sdc eyre_bpu_shift.sdc
 VIEW_STAMP = --stamp $(VIEW_DIR)/views.stamp \
@@ -223,9 +231,20 @@ views-write:
 	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/eyre_bpu.gds
 	cp $(FLOW_RESULTS)/6_final.spef $(VIEW_DIR)/eyre_bpu.spef
 	for corner in slow typical fast; do \
-		VIEW_DB=$(abspath $(FINAL_ODB)) VIEW_SPEF=$(abspath $(FLOW_RESULTS))/6_final.spef VIEW_DIR=$(abspath $(VIEW_DIR)) \
+		VIEW_LEVEL=$(VIEW_LEVEL) VIEW_DB=$(abspath $(FINAL_ODB)) VIEW_SPEF=$(abspath $(FLOW_RESULTS))/6_final.spef VIEW_DIR=$(abspath $(VIEW_DIR)) \
 			$(ORFS) run CORNERS=$$corner RUN_SCRIPT=$(abspath flow/write_views.tcl) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
+
+# COMMITTED VIEWS
+# The small views that chip integration reads are copied from both levels' builds into views/ for a
+# release, and the sign-off's rebuilt check compares them with the ones just built.
+COMMITTED_VIEWS = eyre_bpu.lef eyre_bpu_slow.lib eyre_bpu_typical.lib eyre_bpu_fast.lib eyre_bpu_func.sdc eyre_bpu_shift.sdc
+
+.PHONY: views-commit
+views-commit:
+	mkdir -p views/eyre_bpu views/eyre_bpu_eco
+	cp $(addprefix $(VIEW_DIR)/,$(COMMITTED_VIEWS)) views/eyre_bpu/
+	cp $(addprefix $(ECO_DIR)/views/,$(COMMITTED_VIEWS)) views/eyre_bpu_eco/
 
 # FULL SIGN-OFF
 # From a clean checkout: placement, the clock tree, routing with its repair and GDS; then the kit-update
@@ -255,11 +274,13 @@ eco-finish-status:
 	mkdir -p $(STATUS_DIR)
 	$(MAKE) eco-views views-eco; echo $$? > $(STATUS_DIR)/eco_views
 
-# The views, the sign-off run and the simulations side by side; the targets read the sign-off run's bench.
+# The views first, since the sign-off run compares the committed ones with them; then the sign-off run
+# and the simulations side by side. The targets read the sign-off run's bench.
 .PHONY: frozen-views frozen-run frozen-simulations
 signoff-frozen:
 	mkdir -p $(STATUS_DIR)
-	$(MAKE) -j3 --no-print-directory frozen-views frozen-run frozen-simulations
+	$(MAKE) --no-print-directory frozen-views
+	$(MAKE) -j2 --no-print-directory frozen-run frozen-simulations
 	$(MAKE) check-targets TARGETS_ODB=$(FINAL_ODB) TARGETS_BENCH=build/signoff/eyre_bpu/report.json; \
 		echo $$? > $(STATUS_DIR)/check_targets
 
@@ -417,7 +438,8 @@ eco-views-run:
 .PHONY: views-eco
 # The folder is given whole, because the flow's make, which writes the timing models, runs in FLOW_HOME.
 views-eco:
-	$(MAKE) views VIEW_DIR=$(abspath $(ECO_DIR))/views FLOW_RESULTS=$(ECO_FINAL) FINAL_ODB=$(ECO_FINAL)/6_final.odb
+	$(MAKE) views VIEW_DIR=$(abspath $(ECO_DIR))/views VIEW_LEVEL=eyre_bpu_eco FLOW_RESULTS=$(ECO_FINAL) \
+		FINAL_ODB=$(ECO_FINAL)/6_final.odb
 
 # FROZEN GRID AND MACROS
 # What [frozen] cannot tell from the rerouted signals: the grid's shapes on every layer and the

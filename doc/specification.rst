@@ -4,7 +4,7 @@ Eyre-BPU specification
 Eyre-BPU is the branch prediction unit and fetch-target queue (FTQ) of one core of our server processor.
 Each cycle it predicts the next fetch block of up to 32 bytes and queues it for instruction fetch, which abuts the block on the west edge.
 The backend lies far to the east. It redirects the block after a misprediction, commits resolved blocks to train it and configures it in-band.
-We harden it flat on ASAP7 at 900 MHz, with about 50,000 placed standard cells and 17 SRAM macros, and then take it through a kit-update ECO.
+We harden it flat on ASAP7 at 900 MHz, with about 62,500 placed standard cells (the requirements estimated 50,000, and section Size corrects the estimate) and 17 SRAM macros, and then take it through a kit-update ECO.
 
 What is seen at the ports and registers, cycle by cycle, is specified in the Eyre-BPU interface document, which decides wherever it and this plan differ.
 
@@ -351,7 +351,10 @@ The design must meet these from the first synthesis.
 Floorplan
 ---------
 
-The outline follows from 53% starting utilization (synthesized cell area with scan flops, plus macro area, over core area) and a 1.3:1 rectangle, longer east to west.
+The outline follows from 53% starting utilization and a 1.3:1 rectangle, longer east to west.
+Starting utilization is the area of the synthesized netlist over the core area.
+The netlist counts with every flop as the scan flop that the floorplan makes of it, with synthesis's buffers, which the floorplan removes before placement, and with the 17 macros.
+``make check-targets`` reports this figure.
 With the planned 8,200 um2 of cells:
 
 * core area = (8,200 + 11,470) / 0.53 = 37,110 um2
@@ -359,7 +362,9 @@ With the planned 8,200 um2 of cells:
 * height = 219.7 / 1.3 = 169.0 um
 
 That is a core of about 220 x 170 um.
-The floorplan script computes the exact outline from the synthesized netlist with the same rule.
+The outline was computed from the netlist of the first routed pass (run B) and has been fixed since RTL freeze at a die of 222.102 x 172.8 um (38,379 um2, inside the die-area goal of 37,600 to 38,400 um2) and a core of 217.782 x 168.48 um.
+The FTQ select tree grew the netlist after that, so the frozen netlist starts at 54.1%, and 53% would need a die of 39,123 um2, above the goal.
+Without synthesis's buffers the floorplan's database starts at 53.2%.
 
 Redirects and commits enter on the east, and fetch targets leave on the west, so the data flow runs east to west across the macro field.
 
@@ -458,40 +463,78 @@ The final database of the first routed pass (run B of commit 67ce04c) held 56,33
 The hold line is the least certain and is measured after the first clock tree.
 The estimate is checked against synthesis and against the cell count by class after the first clock tree, both recorded in runs/.
 If the count stays off 50,000 with the uBTB at the end of its range, the estimate is corrected rather than the design.
-The frozen RTL (commit 4817f82) places 58,166 cells, and the final database of run E holds 62,616 (run D: 62,501).
-By class, against the estimate above:
+The frozen RTL (commit 4817f82) places 58,166 cells.
+Release 1.0 (run J) holds 62,618 placed cells in the frozen level's final database and 66,059 in the ECO's, 25% and 32% above the requirements' estimate of about 50,000.
+The estimate is therefore corrected by class, and ``make check-targets`` holds each level within 10% of its corrected total.
+It prints the requirements' 50,000 beside the figure.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 18 18 18 18
 
    * - class
-     - estimate
-     - run E, final
+     - first estimate
+     - corrected estimate
+     - run J, frozen
+     - run J, ECO
    * - flops
      - about 14,000
+     - 13,200
      - 13,201
-   * - logic, with clock gates and port buffers
+     - 13,201
+   * - clock gates
+     - (with logic)
+     - 150
+     - 148
+     - 148
+   * - logic
      - about 27,900
-     - 44,634
+     - 44,000
+     - 44,183
+     - 47,387
+   * - port buffers
+     - (with logic)
+     - 300
+     - 303
+     - 303
    * - clock tree
      - 4,000 with repair
+     - 3,400
+     - 3,355
      - 3,355
    * - repair buffers
      - (with the clock tree)
-     - 304
+     - 300
+     - 308
+     - 489
    * - hold delay
      - 4,000 to 7,000
-     - 1,122
-   * - total
+     - 1,150
+     - 1,120
+     - 1,176
+   * - total, frozen level
      - 49,900 to 52,900
-     - 62,616
+     - 62,500
+     - 62,618
+     -
+   * - total, ECO
+     -
+     - 65,700
+     -
+     - 66,059
 
-The FTQ read through a select tree by index bit, which lets the entries stand as rows, accounts for about 8,200 of the logic cells beyond run B's, so the FTQ line above is low by that much.
-About 4,900 of the logic cells are buffers that timing-driven global placement inserts after the floorplan has removed synthesis's own, and the estimate had none.
-Scan stitching by clock branch and the macro clocks on the register tree cut the hold line to about a fifth of its estimate.
-The corrected estimate for this RTL is therefore about 62,500 cells, and the 50,000 of the requirements is missed by 25%.
-Three attempts on the count (the uBTB at 24 entries, area-oriented mapping and a clock tree without dummy loads) are recorded in runs/, and none reaches 55,000.
+The logic line moves for three reasons:
+
+* The FTQ read through a select tree by index bit, which lets the entries stand as rows, adds about 8,200 cells beyond run B's logic, so the FTQ line of the first estimate is low by that much.
+* About 4,900 logic cells are buffers that timing-driven global placement inserts after the floorplan has removed synthesis's own, and the first estimate had none.
+* The units' own logic maps to about 30,900 cells, about 3,000 above the first estimate.
+
+Scan stitching by clock branch and the macro clocks on the register tree cut the hold line to about a fifth of its first estimate, and the clock tree and repair lines come out near their estimate.
+The ECO adds the gates of its decompositions on top of the frozen level.
+A banned AOI or OAI cell with a three-input term that has no larger allowed drive of the same function is rebuilt from allowed gates, and each three-input term then needs an AND2 or OR2 beside the remaining AOI or OAI (Eyre-BPU kit update, section The updated kit).
+Run J's edit step swapped 17,651 instances, rebuilt 3,867 and added 3,205 cells for them, so the ECO's corrected estimate is 62,500 + 3,205, or about 65,700.
+Its own repair adds a few hundred cells more (run J: 181 repair buffers and 56 hold cells), well inside the 10%.
+Three attempts on the count before the correction (the uBTB at 24 entries, area-oriented mapping and a clock tree without dummy loads) are recorded in runs/, and none reaches 55,000.
 The sign-off cell limit is 67,000.
 
 Levels and sign-off

@@ -43,6 +43,10 @@ step stamps make check-stamps check-stamps-bad
 step kit_update make check-kit-update
 step kit_bad_input make check-kit-update-bad
 
+# TARGETS ON TWO BAD INPUTS, ON THE PLACED DATABASE
+step targets_bad_input make check-targets-bad TARGETS_ODB=build/flow/results/asap7/eyre_bpu/base/3_3_place_gp.odb \
+  TARGETS_BENCH=build/ci/function/report.json
+
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

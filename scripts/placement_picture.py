@@ -14,9 +14,10 @@ COLOURS = {
     "logic": (200, 200, 205),
     "repair": (200, 200, 205),
     "port buffer": (120, 40, 160),
+    "changed": (230, 0, 170),
 }
 # later classes are drawn over earlier ones
-ORDER = ["logic", "repair", "macro", "flop", "port buffer", "hold delay", "clock gate", "clock tree"]
+ORDER = ["logic", "repair", "macro", "flop", "port buffer", "hold delay", "clock gate", "clock tree", "changed"]
 
 
 def main():

@@ -41,3 +41,29 @@ reason = "scan chains are stitched after global placement; the RTL ties scan_out
 patch = "tests/faults/credit_count_without_reset.patch"
 command = "scripts/check_fourstate.sh"
 says = "FOURSTATE FAIL"
+
+# COMMITTED VIEWS
+# The small hand-off views in views/ must equal the ones that make views writes.
+[[rebuilt]]
+committed = "views/eyre_bpu/eyre_bpu.lef"
+built = "build/views/eyre_bpu.lef"
+
+[[rebuilt]]
+committed = "views/eyre_bpu/eyre_bpu_slow.lib"
+built = "build/views/eyre_bpu_slow.lib"
+
+[[rebuilt]]
+committed = "views/eyre_bpu/eyre_bpu_typical.lib"
+built = "build/views/eyre_bpu_typical.lib"
+
+[[rebuilt]]
+committed = "views/eyre_bpu/eyre_bpu_fast.lib"
+built = "build/views/eyre_bpu_fast.lib"
+
+[[rebuilt]]
+committed = "views/eyre_bpu/eyre_bpu_func.sdc"
+built = "build/views/eyre_bpu_func.sdc"
+
+[[rebuilt]]
+committed = "views/eyre_bpu/eyre_bpu_shift.sdc"
+built = "build/views/eyre_bpu_shift.sdc"

@@ -71,3 +71,29 @@ name = "kit_m8_raised"
 build = "tests/cases/kit_rc_fault.sh m8 $FLOW_HOME/platforms/asap7 build/eco/kit"
 command = "python3 eco/check_kit.py $FLOW_HOME/platforms/asap7/setRC.tcl build/eco/kit/setRC.tcl $FLOW_HOME/platforms/asap7/rcx_patterns.rules build/eco/kit/rcx_patterns.rules"
 says = "KIT CHECK FAIL"
+
+# COMMITTED VIEWS
+# The small hand-off views in views/ must equal the ones that make views writes.
+[[rebuilt]]
+committed = "views/eyre_bpu_eco/eyre_bpu.lef"
+built = "build/eco/views/eyre_bpu.lef"
+
+[[rebuilt]]
+committed = "views/eyre_bpu_eco/eyre_bpu_slow.lib"
+built = "build/eco/views/eyre_bpu_slow.lib"
+
+[[rebuilt]]
+committed = "views/eyre_bpu_eco/eyre_bpu_typical.lib"
+built = "build/eco/views/eyre_bpu_typical.lib"
+
+[[rebuilt]]
+committed = "views/eyre_bpu_eco/eyre_bpu_fast.lib"
+built = "build/eco/views/eyre_bpu_fast.lib"
+
+[[rebuilt]]
+committed = "views/eyre_bpu_eco/eyre_bpu_func.sdc"
+built = "build/eco/views/eyre_bpu_func.sdc"
+
+[[rebuilt]]
+committed = "views/eyre_bpu_eco/eyre_bpu_shift.sdc"
+built = "build/eco/views/eyre_bpu_shift.sdc"
