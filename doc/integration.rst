@@ -199,29 +199,40 @@ Hand-off views
 --------------
 
 The views below are written from the signed-off frozen database (``eyre_bpu``) and from the ECO database under the updated kit (``eyre_bpu_eco``).
-``make views`` writes them into ``build/views`` from the final database of the flow.
+``make views`` writes them into ``build/views`` from the final database of the flow, and ``make views-eco`` writes the ECO's into ``build/eco/views`` in the same form.
 The SRAM macros have no layout of their own in the kit, so the GDS holds them as empty cells that the integrator merges.
 ASAP7 has one set of extraction rules, so one SPEF serves every corner. The ECO's SPEF is extracted with the updated rules.
-``make views-eco`` writes the ECO's views into ``build/eco/views`` in the same form.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 18 52 30
 
    * - view
      - contents
+     - where
    * - GDS
      - full layout, the macros as empty cells
+     - build product
    * - LEF
      - abstract with the outline, signal pins, M8 and M9 supply pins and routing obstructions
+     - ``views/LEVEL/eyre_bpu.lef``
    * - Liberty
      - timing model at SS, TT and FF, one corner per file, each written by a tool run with only that corner loaded
+     - ``views/LEVEL/eyre_bpu_slow.lib``, ``_typical.lib``, ``_fast.lib``
    * - netlist
      - routed Verilog netlist with scan
+     - build product
    * - SPEF
      - extracted parasitics
+     - build product
    * - SDC
      - one file per mode, ``func`` and ``shift``
+     - ``views/LEVEL/eyre_bpu_func.sdc``, ``_shift.sdc``
+
+The small views are committed under ``views/eyre_bpu`` and ``views/eyre_bpu_eco``.
+Each begins with a comment that names its level, the command and the SHA-256 of the final database it was written from, and the sign-off run of each level compares the committed copies with the ones it has just built (``[[rebuilt]]``).
+``make views-commit`` copies a build's small views of both levels into ``views/``.
+GDS, SPEF and the netlist are too large to commit and are rebuilt by ``make views`` and ``make views-eco`` (``make signoff`` runs both).
 
 Each Liberty model is written by its own tool run, because a run with several corners loaded gives every view the slow clock-to-output, which hides hold at the core level.
 The models are written from an SDC without a driving cell on ``clk``, because the model writer would otherwise add that cell's delay (about 25 ps on ASAP7) to every arc.
@@ -274,7 +285,7 @@ Known limits
 
 * The macros' Liberty views are typical-only. Their instances carry a 10% derate, and figures that depend on them (macro paths, macro power and the IR drop around the macros) are estimates.
 * Figures that the core computes from the LEF abstract and the Liberty model are estimates. Flat timing with the block's netlist and SPEF is the reference.
-* Both databases are those of release 1.0 (run J). The frozen block and the kit-update ECO each give SIGNOFF PASS, and the views here are written from their final databases (``build/views`` and ``build/eco/views``).
+* Both databases are those of release 1.0.1 (run K). The frozen block and the kit-update ECO each give SIGNOFF PASS, and the views here are written from their final databases (``build/views`` and ``build/eco/views``).
 * The ECO database carries no banned cell and keeps the frozen outline, pins, macro placement and power grid, so it can replace the frozen block in place.
 * The ECO's views are extracted with the updated rules (10% more capacitance on M1 to M7), and the frozen database's views with the kit's installed rules. The chip must time the block with the rules of the kit that it is built with.
-* The placed-cell count misses its target at both levels and stays in the repository's pending list (``signoff/pending``) with its figure and three attempts.
+* The block holds about 62,500 placed cells (66,000 after the ECO), not the 50,000 first estimated. The Eyre-BPU specification gives the count by class in its section Size.

@@ -148,9 +148,15 @@ The ECO stage
 #. Slew, capacitance, setup and hold are repaired on global-route parasitics under the updated layer RC, inside an incremental global route, and legalized again. ``eco_1_edit.odb`` is written.
 #. The route step routes the block globally again, so that later repair can estimate the nets it changes, and the detailed router routes it to zero violations. The fill is placed.
 #. The route is extracted with the updated rules. If a miss is left, a further round repairs on these parasitics, legalizes, destroys the wires of the touched nets only and reroutes them incrementally (``ECO_ROUNDS``, 2 by default).
+#. ``make eco-fix`` (``eco/eco_fix.tcl``) repairs the routed ECO on its own extraction in the same way, with the nets over the slew limit split by place first, and writes the flow variant ``eco_fix``.
 #. ``6_1_fill.odb`` and its SDC are written, and ORFS writes the final database, DEF, netlist and SPEF (its final report extracts with the updated rules through ``RCX_RULES`` and reads the updated layer RC through ``LAYER_PARASITICS_FILE``) and merges the GDS (``make eco-views``).
 
 Each step prints an ``ECO STEP`` line with its time and the peak memory, and each timing point an ``ECO TIMING`` line for each corner.
+
+Before each detailed route on a block that keeps wires, ``eco/tile_edge_pins.py`` lists the nets whose kept wire the router would cut on one of their own pins at the edge of its tiles, and those nets lose their wires and are routed again.
+The router stops on such a pin (DRT-1231) when none of the pin's access points lies in the tile, and the route after that stop does not repeat (runs I and J).
+If a route stops on DRT-1231 all the same, the nets of the named pins lose their wires, the route runs once more and the step warns (FLW-942).
+The reroutes still visit the whole block in their first two passes, because the router has no mode that works on a region ("The ECO's reroute: the stop on DRT-1231 and the whole-block passes" in runs/).
 
 What the ECO keeps
 ------------------

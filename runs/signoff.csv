@@ -30,10 +30,10 @@ eyre_bpu_eco,die_area_um2,38379.2
 eyre_bpu_eco,excepted_endpoints,0
 eyre_bpu_eco,exceptions,1
 eyre_bpu_eco,fetch_rate,1
-eyre_bpu_eco,hold_slack_ns,0.004531
+eyre_bpu_eco,hold_slack_ns,0.004574
 eyre_bpu_eco,period_ns,1.111
-eyre_bpu_eco,power_mw,152.411
-eyre_bpu_eco,setup_slack_ns,0.01534
+eyre_bpu_eco,power_mw,152.412
+eyre_bpu_eco,setup_slack_ns,0.01291
 eyre_bpu_eco,synth_cells,56907
 eyre_bpu_eco,timed_endpoints,56012
-eyre_bpu_eco,wire_length_um,540058
+eyre_bpu_eco,wire_length_um,540035
