@@ -233,6 +233,42 @@ The small views are committed under ``views/eyre_bpu`` and ``views/eyre_bpu_eco`
 Each begins with a comment that names its level, the command and the SHA-256 of the final database it was written from, and the sign-off run of each level compares the committed copies with the ones it has just built (``[[rebuilt]]``).
 ``make views-commit`` copies a build's small views of both levels into ``views/``.
 GDS, SPEF and the netlist are too large to commit and are rebuilt by ``make views`` and ``make views-eco`` (``make signoff`` runs both).
+Their sizes and SHA-256 from the release run (run K) are below.
+Only the netlists repeat byte for byte: the frozen one came out the same in runs J and K, and the ECO's is written from a database that two runs of the ECO's repair wrote the same byte for byte.
+The SPEF carries the date of its extraction in its ``*DATE`` line and the GDS the date of its merge in its library header, and every ``make signoff`` merges the GDS again, so those two differ from run to run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 16 46
+
+   * - level
+     - file
+     - bytes
+     - SHA-256
+   * - ``eyre_bpu``
+     - ``eyre_bpu.v``
+     - 13,342,294
+     - ``011f71e7e4122cdf33ec4b2d4c056a94121c583ec0914086ca6fc400976d5d65``
+   * - ``eyre_bpu``
+     - ``eyre_bpu.spef``
+     - 115,491,947
+     - differs by date
+   * - ``eyre_bpu``
+     - ``eyre_bpu.gds``
+     - 98,655,334
+     - differs by date
+   * - ``eyre_bpu_eco``
+     - ``eyre_bpu.v``
+     - 13,656,740
+     - ``7a852b9c062662fcaab0c64bffbe5ca931f8e79d162805920991f056facdcb9d``
+   * - ``eyre_bpu_eco``
+     - ``eyre_bpu.spef``
+     - 119,351,293
+     - differs by date
+   * - ``eyre_bpu_eco``
+     - ``eyre_bpu.gds``
+     - 101,085,386
+     - differs by date
 
 Each Liberty model is written by its own tool run, because a run with several corners loaded gives every view the slow clock-to-output, which hides hold at the core level.
 The models are written from an SDC without a driving cell on ``clk``, because the model writer would otherwise add that cell's delay (about 25 ps on ASAP7) to every arc.

@@ -243,3 +243,21 @@ The layout picture ``layout.png`` is written by ``make picture`` from the newest
      - 0 at global route
      - 0 router violations after every route; sign-off DRC pass at both levels
      - 62,618 frozen, 66,059 after the ECO (check-targets misses 50,000 +-10%); 0 banned left
+   * - `the ECO's reroute: DRT-1231 and the whole-block passes <18-eco-reroute.rst>`_
+     - 4817f82, d0323fd
+     - ECO repair step run twice on the same routed ECO database
+     - +12.9 at SS on the ECO's extraction
+     - 0
+     - +4.6 ps at FF on the ECO's extraction
+     - 0 (incremental)
+     - 0 router violations after 6 passes, no stop on DRT-1231; the second run of the step gave the same markers in every pass and the same database byte for byte
+     - 66,059 after the ECO; 0 banned left
+   * - `run K: release 1.0.1 <19-release.rst>`_
+     - 4817f82, d0323fd (sign-off at c01c6ea)
+     - frozen: run J's final database, final report again; ECO: edit, route, repair, views; SIGNOFF PASS at both levels, --release at both levels
+     - +8.38 frozen, +12.91 at SS at the ECO's sign-off
+     - 0
+     - +4.9 ps frozen and +4.57 ps ECO at FF at sign-off
+     - 0 at global route
+     - 0 router violations after every route; sign-off DRC pass at both levels
+     - 62,618 frozen (estimate 62,500), 66,059 after the ECO (estimate 65,700); 0 banned left
