@@ -269,7 +269,7 @@ word layout
 ==== ============================================================================
 s1   63:47 zero; 46:0 start ``A[47:1]``
 s2   TAGE ``idx_t`` in bits ``16(t-1)+7`` to ``16(t-1)``, ``tag_t`` in the 8 bits above, for t = 1 to 4
-s3   8 bits per TAGE slot ``j = 4h + e``, at ``8j+7`` to ``8j``: predicted taken (bit 7), counter (6:4), provider 0 to 4 (3:1), used (0)
+s3   7 bits per TAGE slot ``j = 4h + e``, at ``8j+6`` to ``8j``: counter (6:4), provider 0 to 4 (3:1), used (0); bit ``8j+7`` holds bit ``j`` of the first-hit byte: position (3:0), type (6:4), valid (7)
 s4   63:62 zero; 61:58 return-stack pointer before s4; 57:56 provider counter; 55:54 provider 0 to 3; 53:24 ITTAGE tags T3, T2, T1 (10 bits each, T1 lowest); 23:0 ITTAGE indices T3, T2, T1 (8 bits each, T1 lowest)
 ==== ============================================================================
 
@@ -278,7 +278,9 @@ An entry's s2, s3 and s4 valid bits are cleared when it is enqueued and set when
 A stage that is killed writes nothing.
 In the s3 word a slot is used when a BTB hit of a conditional branch lies in the block, up to the s3 end position, in bank ``h`` with ``p[1:0] = e`` (the one with the smallest ``r`` if several).
 Its counter field holds the provider's counter, or ``{0, bias}`` when the provider is 0 (the BTB base).
-A slot not used is all zero.
+The slot's predicted direction is bit 2 of the counter field when the provider is not 0, and bit 1 otherwise.
+A slot not used has bits 6 to 0 zero.
+The first-hit byte gives the BTB hit in the block with the smallest ``r`` (at equal ``r``, the lower way), whether or not it is taken: its ``r``, its type and a valid bit. It is all zero when no BTB hit lies in the block.
 
 Prediction pipeline
 -------------------
@@ -442,11 +444,24 @@ R follows the decision as soon as allowed. The packet is popped at the end of W.
 Rows read are the BTB rows of ``L0`` and ``L1``, TAGE row ``idx_t`` from the s2 word in both halves, and ITTAGE row ``idx_t`` from the s4 word.
 A table is written only if it takes part in cycle R (enabled, not sweeping) and its meta is present: TAGE needs the s2 and s3 words, ITTAGE the s4 word and a taken indirect jump or call (``t`` and ``y`` of 4 or 5).
 
-Whether an update is needed is decided from the meta and the FTQ fields only:
+Whether an update is needed is decided in B's first cycle from the meta words, the FTQ fields and the tables that take part in that cycle.
+An update is made when it is wanted and some table can change.
+It is wanted when:
 
 * the block was mispredicted: the entry's end, taken and next differ from ``o``, ``t`` and ``N``;
 * or the s2 and s3 words are valid and a used s3 slot has a weak counter (provider counter not 0 or 7, or base bias not 0 or 3);
 * or the s4 word is valid, ``t`` is set, ``y`` is 4 or 5, the s4 provider is not 0 and its counter is not 3.
+
+A table can change when it takes part in that cycle and the outcome gives it something to write.
+With ``q`` the position in the valid first-hit byte of the s3 word, the rules are:
+
+* BTB: the s3 word is not valid; or ``q < o``; or ``q = o``, unless ``t`` is set, ``y`` equals the byte's type and is 1, 2, 6 or 7, and bits 15:1 of the entry's next equal ``T[15:1]``; or ``t`` is set and no first hit lies at or before ``o``.
+* TAGE (any table of the four): the s2 and s3 words are valid and ``M`` has a bit at a position up to ``o``.
+* ITTAGE (any table of the three): the s4 word is valid, ``t`` is set and ``y`` is 4 or 5.
+
+These rules see the rows only as the prediction saw them, so an update can still leave every row as it read it.
+That happens when a counter or a useful field is already at its limit, or when the rows have changed since the prediction.
+Such an update still holds s1 for two cycles.
 
 uBTB update
 ~~~~~~~~~~~

@@ -24,6 +24,7 @@ module eyre_bpu_model #(
   output int           count_redirect,
   output int           count_ignored,
   output int           count_update,
+  output int           count_update_changed,      // updates whose write changed a row or an allocation pointer
   output logic         train_decide_now,
   output logic         train_read_now,
   output logic         train_write_now,
@@ -282,6 +283,7 @@ module eyre_bpu_model #(
     count_redirect    = 0;
     count_ignored     = 0;
     count_update      = 0;
+    count_update_changed = 0;
     count_override_squash   = 0;
     count_override_withdraw = 0;
     count_override_suppressed = 0;
@@ -313,6 +315,9 @@ module eyre_bpu_model #(
     logic [2:0]  cand_prov  [2][4];
     logic [2:0]  cand_ctr   [2][4];
     logic [3:0]  cand_pos   [2][4];
+    int          first_r;
+    logic [2:0]  first_type = '0;
+    logic [7:0]  first_byte = '0;
 
     line[0] = a[46:4];
     line[1] = a[46:4] + 43'd1;
@@ -370,6 +375,16 @@ module eyre_bpu_model #(
       end
     end
 
+    // First hit, taken or not
+    first_r = 16;
+    for (int li = 0; li < 2; li++)
+      for (int w = 0; w < 4; w++)
+        if (cand_valid[li][w] && cand_r[li][w] < first_r) begin
+          first_r = cand_r[li][w];
+          first_type = cand_type[li][w];
+        end
+    if (first_r < 16) first_byte = {1'b1, first_type, 4'(first_r)};
+
     if (found) begin
       f.end_pos = 4'(best_r);
       f.taken   = 1'b1;
@@ -408,9 +423,10 @@ module eyre_bpu_model #(
           end
         end
         if (sel_li >= 0)
-          word[8*(4*h+e) +: 8] = {cand_taken[sel_li][sel_w], cand_ctr[sel_li][sel_w], cand_prov[sel_li][sel_w], 1'b1};
+          word[8*(4*h+e) +: 7] = {cand_ctr[sel_li][sel_w], cand_prov[sel_li][sel_w], 1'b1};
       end
     end
+    for (int j = 0; j < 8; j++) word[8*j+7] = first_byte[j];
   endtask
 
   // S4 PREDICTION
@@ -449,6 +465,23 @@ module eyre_bpu_model #(
   endtask
 
   // TABLE UPDATE
+  // Rows that an update may write, and the allocation pointers
+  function automatic logic [963:0] update_rows();
+    addr_t       a = b_meta[0][46:0];
+    logic [42:0] l0 = a[46:4];
+    logic [42:0] l1 = a[46:4] + 43'd1;
+    logic [963:0] v;
+    v[127:0]   = btb[l0[0]][l0[8:1]];
+    v[255:128] = btb[l1[0]][l1[8:1]];
+    v[259:256] = {btb_alloc[1], btb_alloc[0]};
+    for (int tb = 0; tb < 4; tb++)
+      for (int h = 0; h < 2; h++)
+        v[260 + 64*(2*tb+h) +: 64] = tage[tb][h][b_meta[1][16*tb +: 8]];
+    for (int tb = 0; tb < 3; tb++)
+      v[772 + 64*tb +: 64] = itt[tb][b_meta[3][8*tb +: 8]];
+    return v;
+  endfunction
+
   task automatic table_update();
     logic [95:0]  pkt  = b_pkt;
     logic [3:0]   o    = pkt[10:7];
@@ -540,7 +573,7 @@ module eyre_bpu_model #(
           logic [7:0]  slot = w3[8*(4*h+e) +: 8];
           logic        used = slot[0];
           int          prov = int'(slot[3:1]);
-          logic        ptaken = slot[7];
+          logic        ptaken = (prov != 0) ? slot[6] : slot[5];
           logic        mis;
           for (int r = 0; r <= int'(o); r++) begin
             addr_t br = a + 47'(r);
@@ -696,6 +729,7 @@ module eyre_bpu_model #(
               fields_t     fe  = ftq[c[5:0]];
               addr_t       a   = b_meta[0][46:0];
               addr_t       n   = t ? tgt : a + 47'(o) + 47'd1;
+              logic [15:0] m   = b_pkt[77:62];
               logic        need;
               int          hit = -1;
 
@@ -741,7 +775,7 @@ module eyre_bpu_model #(
                 end
               end
 
-              // Update decision
+              // Update decision: wanted, and some table can change
               need = (fe.end_pos != o) || (fe.taken != t) || (fe.next != n);
               if (b_meta_valid[0] && b_meta_valid[1]) begin
                 for (int j = 0; j < 8; j++) begin
@@ -757,6 +791,28 @@ module eyre_bpu_model #(
               if (b_meta_valid[2] && t && (y == 3'd4 || y == 3'd5) &&
                   b_meta[3][55:54] != 2'd0 && b_meta[3][57:56] != 2'd3)
                 need = 1'b1;
+              begin
+                logic [7:0]  first;
+                logic        btb_change;
+                logic        tage_change = 1'b0;
+                logic        itt_change;
+                logic        same_at_o;
+                for (int j = 0; j < 8; j++) first[j] = b_meta[2][8*j+7];
+                same_at_o = t && first[6:4] == y && (y == 3'd1 || y == 3'd2 || y == 3'd6 || y == 3'd7) &&
+                            fe.next[14:0] == tgt[14:0];
+                if (!b_meta_valid[1]) btb_change = 1'b1;
+                else if (first[7] && first[3:0] < o) btb_change = 1'b1;
+                else if (first[7] && first[3:0] == o) btb_change = !same_at_o;
+                else btb_change = t;
+                btb_change = btb_change && participates(T_BTB);
+                for (int r = 0; r <= int'(o); r++)
+                  if (m[r]) tage_change = 1'b1;
+                tage_change = tage_change && b_meta_valid[0] && b_meta_valid[1] &&
+                              (participates(T_TAGE1) || participates(T_TAGE1 + 1) || participates(T_TAGE1 + 2) || participates(T_TAGE1 + 3));
+                itt_change = b_meta_valid[2] && t && (y == 3'd4 || y == 3'd5) &&
+                             (participates(T_ITT1) || participates(T_ITT1 + 1) || participates(T_ITT1 + 2));
+                need = need && (btb_change || tage_change || itt_change);
+              end
               if (need) b_phase_next = B_WAIT;
               else pop = 1'b1;
             end else begin
@@ -1012,8 +1068,10 @@ module eyre_bpu_model #(
 
     // Table writes
     if (train_w) begin
+      logic [963:0] rows_before = update_rows();
       table_update();
       count_update++;
+      if (update_rows() != rows_before) count_update_changed++;
     end
     for (int tb = 0; tb < 8; tb++) begin
       if (!sweep_on[tb]) continue;

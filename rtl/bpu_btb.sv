@@ -257,6 +257,40 @@ module bpu_btb
   assign s3_decision.next[46:15] = first_line_selected ? s3_upper : s3_fall_through[46:15];
   assign s3_decision.next[14:0] = any_taken ? winner_target : s3_fall_through[14:0];
 
+  // S3 FIRST HIT
+  // Lowest hit of any type, for the training decision
+  logic [7:0] s3_hit;
+  logic [7:0] first_hit;
+  logic [7:0] first_byte;
+
+  assign s3_hit = s3_conditional_hit | s3_taken;
+
+  always_comb begin
+    int pair;
+    logic [63:0] ahead;
+    ahead = '0;
+    pair = 0;
+    for (int a = 0; a < 8; a++) begin
+      for (int b = 0; b < 8; b++) begin
+        if (b > a) begin
+          ahead[8 * b + a] = s3_hit[a] & s3_before[pair];
+          ahead[8 * a + b] = s3_hit[b] & !s3_before[pair];
+          pair = pair + 1;
+        end
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      first_hit[i] = s3_hit[i] & !(|((ahead >> (8 * i)) & 64'hff));
+    end
+  end
+
+  always_comb begin
+    first_byte = {|s3_hit, 7'd0};
+    for (int i = 0; i < 8; i++) begin
+      first_byte[6:0] = first_byte[6:0] | ({7{first_hit[i]}} & {s3_type[i], s3_position[i]});
+    end
+  end
+
   // S3 META WORD
   // Lowest conditional hit per slot
   for (genvar j = 0; j < 8; j++) begin : g_slot
@@ -266,7 +300,6 @@ module bpu_btb
     logic [3:0][1:0] bias;
     logic [1:0]      chosen_bias;
     logic [2:0]      counter_field;
-    logic            predicted;
 
     for (genvar w = 0; w < 4; w++) begin : g_way
       assign qualifies[w] = s3_conditional_hit[4*(j/4)+w] & (s3_tage_entry[4*(j/4)+w] == 2'(j % 4)) & within_end[4*(j/4)+w];
@@ -291,8 +324,8 @@ module bpu_btb
     end
 
     assign counter_field = (slot_provider[j] != 3'd0) ? slot_counter[j] : {1'b0, chosen_bias};
-    assign predicted = (slot_provider[j] != 3'd0) ? slot_counter[j][2] : chosen_bias[1];
-    assign s3_meta[8*j +: 8] = {8{|qualifies}} & {predicted, counter_field, slot_provider[j], 1'b1};
+    assign s3_meta[8*j +: 7] = {7{|qualifies}} & {counter_field, slot_provider[j], 1'b1};
+    assign s3_meta[8*j+7] = first_byte[j];
   end
 
   assign s3_meta_write = s3_valid & s3_enable;

@@ -117,15 +117,18 @@ module bpu_train
   // whose fields change at the edge between A's read and B's first cycle leaves the commit window at
   // that edge, so B never uses a stale compare.
   logic       a_next_differs;
+  logic       a_target_low_equal;
   logic       a_mispredicted;
   ftq_index_t b_index;
   logic       b_config;
   logic       b_mispredicted;
   logic       b_next_differs;
+  logic       b_target_low_equal;
   logic       b_indirect_taken;
 
   // A block predicted not taken always ends at 15 with next A + 16, so next needs comparing only when taken.
   assign a_next_differs = (entry_next != a_packet[61:15]);
+  assign a_target_low_equal = (entry_next[14:0] == a_packet[29:15]);
   assign a_mispredicted = (entry_end != a_packet[10:7]) | (entry_taken != a_packet[11]) | (a_packet[11] & a_next_differs);
 
   always_ff @(posedge clk) begin
@@ -134,6 +137,7 @@ module bpu_train
       b_config <= a_packet[94];
       b_mispredicted <= a_mispredicted;
       b_next_differs <= a_next_differs;
+      b_target_low_equal <= a_target_low_equal;
       b_indirect_taken <= a_packet[11] & is_indirect(a_packet[14:12]);
     end
   end
@@ -163,7 +167,36 @@ module bpu_train
 
   assign weak_tage = meta_s2_valid & meta_s3_valid & (|slot_weak);
   assign weak_ittage = meta_s4_valid & b_indirect_taken & (meta4[55:54] != 2'd0) & (meta4[57:56] != 2'd3);
-  assign update_needed = b_mispredicted | weak_tage | weak_ittage;
+
+  // Tables that can change
+  // Judged on the rows as the prediction saw them, from the s3 word's first-hit byte.
+  logic [7:0]  first_byte;
+  logic        hit_before;
+  logic        hit_at;
+  logic        direct_type;
+  logic        way_kept;
+  logic [15:0] up_to_end;
+  logic        btb_change;
+  logic        tage_change;
+  logic        ittage_change;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      first_byte[j] = meta3[8*j+7];
+    end
+    for (int r = 0; r < 16; r++) begin
+      up_to_end[r] = (4'(r) <= resolved_end);
+    end
+  end
+
+  assign hit_before = first_byte[7] & (first_byte[3:0] < resolved_end);
+  assign hit_at = first_byte[7] & (first_byte[3:0] == resolved_end);
+  assign direct_type = (resolved_type == 3'd1) | (resolved_type == 3'd2) | (resolved_type == 3'd6) | (resolved_type == 3'd7);
+  assign way_kept = resolved_taken & direct_type & (first_byte[6:4] == resolved_type) & b_target_low_equal;
+  assign btb_change = btb_enable & (!meta_s3_valid | hit_before | (hit_at & !way_kept) | (!hit_before & !hit_at & resolved_taken));
+  assign tage_change = (|tage_enable) & meta_s2_valid & meta_s3_valid & (|(resolved_mask & up_to_end));
+  assign ittage_change = (|ittage_enable) & meta_s4_valid & resolved_taken & is_indirect(resolved_type);
+  assign update_needed = (b_mispredicted | weak_tage | weak_ittage) & (btb_change | tage_change | ittage_change);
   assign start_update = commit_inside & update_needed;
 
   // uBTB update command
@@ -206,7 +239,7 @@ module bpu_train
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
-      slot_state_next[j] = {meta3[8*j+7], meta3[8*j +: 4]};
+      slot_state_next[j] = {(meta3[8*j+1 +: 3] != 3'd0) ? meta3[8*j+6] : meta3[8*j+5], meta3[8*j +: 4]};
     end
   end
 

@@ -70,10 +70,12 @@ min = 37600
 max = 38400
 
 # THROUGHPUT
-# The workload run prints FIGURE cycles, targets and updates for one window in which the stages agree.
+# The workload run prints FIGURE cycles, targets and updates_changed for one window in which the stages agree.
+# Only an update that changes a table entry may hold s1: one target per cycle "less two cycles (read, write)
+# per commit update, made only when an entry changes".
 [[goal]]
 figure = "fetch_rate"
-value = "bench_targets / (bench_cycles - 2 * bench_updates)"
+value = "bench_targets / (bench_cycles - 2 * bench_updates_changed)"
 min = 0.99
 
 # CORNERS
