@@ -32,7 +32,7 @@ A row marked open has no test or record yet.
      - Counted from the backend's launch edge to the capture edge at instruction fetch, the stages take exactly five cycles, so the retiming register held in reserve for the crossing would make six.
      - serious
      - The latency is defined from launch to capture. The crossing is budgeted in one cycle (about 750 ps by estimate), and the fallback is a bypass from s1 into the west output register.
-     - Every run asserts five cycles or fewer on every accepted redirect, and ``test=latency`` prints FIGURE ``redirect_latency`` (5). The crossing path in the placed timing report at SS is recorded in runs/.
+     - Every run asserts five cycles or fewer on every accepted redirect that keeps fewer than 64 entries, and ``test=latency`` prints FIGURE ``redirect_latency`` (5). The crossing path in the placed timing report at SS is recorded in runs/.
    * - R4
      - With the queue full every stage held. A redirect naming a block in s3 left it to override an entry the backend had resolved, and a redirect naming the youngest entry found no free slot.
      - serious
@@ -101,7 +101,7 @@ A row marked open has no test or record yet.
    * - R17
      - The queue holds 63 entries. The youngest block mispredicts and the new block takes the 64th slot. It mispredicts too, before any commit. If the first block after that redirect passed the limit as well, the pointers would span 65 entries.
      - serious
-     - None needed. The first block after a redirect may take the 64th slot but never a 65th. At 64 entries s1 waits for a commit.
+     - None needed. The first block after a redirect may take the 64th slot but never a 65th. At 64 entries s1 waits until commits leave 62 entries, since the 64th slot is given only in the cycle after the redirect.
      - ``test=full_twice`` (two redirects at a full queue, 40 cycles held at 64 entries, resumption after commits), and a check in every run that at most 64 entries are valid.
    * - R18
      - Registered reset, reviewed from the requirements and the specification alone. With the first version of the change the valid outputs still showed the logic's old state in cycle 0 after a one-cycle reset, so the backend counted a ninth credit. The review then worked resets of one, two and ten cycles through traffic, sweeps and updates and found only wording faults: the table row for a one-cycle pulse, "every register" where the east valid registers keep ``rst_n``, no statement that only a redirect may come before the first credit, the error flag in cycle 0, and the path from the reset register through the output ANDs.

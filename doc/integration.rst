@@ -324,4 +324,5 @@ Known limits
 * Both databases are those of release 1.0.1 (run K). The frozen block and the kit-update ECO each give SIGNOFF PASS, and the views here are written from their final databases (``build/views`` and ``build/eco/views``).
 * The ECO database carries no banned cell and keeps the frozen outline, pins, macro placement and power grid, so it can replace the frozen block in place.
 * The ECO's views are extracted with the updated rules (10% more capacitance on M1 to M7), and the frozen database's views with the kit's installed rules. The chip must time the block with the rules of the kit that it is built with.
+* A redirect that keeps 64 entries gets its first target only after commits leave 62 entries, so the backend sees a longer latency than 5 cycles there.
 * The block holds about 62,500 placed cells (66,000 after the ECO), not the 50,000 first estimated. The Eyre-BPU specification gives the count by class in its section Size.

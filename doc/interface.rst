@@ -27,7 +27,7 @@ code type              taken
 3    return            always, pops the return stack
 4    indirect jump     always, target from ITTAGE
 5    indirect call     always, target from ITTAGE, pushes
-6, 7 direct jump       always (treated as code 1)
+6, 7 direct jump       always; acts as code 1, and is stored and shown as sent
 ==== ================= ==========================================
 
 A call pushes the address after the branch (``A + r + 1``).
@@ -140,7 +140,7 @@ Protocol rules for the backend
 ------------------------------
 
 * A resolve packet may be sent only while the backend holds a credit, and sending one uses it. The backend holds no credit after reset and gains one in every cycle from cycle 1 on (section Reset) in which ``be_credit`` is high.
-* Redirects and commits name only entries that instruction fetch has accepted and that no earlier redirect has flushed.
+* Redirects and commits name only entries that instruction fetch accepted two or more cycles before the cycle in which they are sent, that no squash has discarded and that no earlier redirect has flushed.
 * Commits arrive in FTQ order. A commit of entry ``c`` frees every entry up to and including ``c``.
 * After reset, fetch starts with a restart redirect. Nothing is fetched before it.
 * A restart may be sent at any time. Its index is the entry after the last one that the backend has committed (0 after reset), so commits still queued in the block keep their entries and train them.
@@ -149,7 +149,7 @@ The block checks what it can.
 A redirect (other than a restart) or a commit whose index lies outside the accepted window ``[commit, fetch)`` is ignored.
 A restart whose index lies outside ``[c', fetch]``, where ``c'`` is the commit pointer after this cycle's commit, flushes from ``c'`` instead.
 A packet that arrives with the resolve queue full is dropped.
-Each of these sets the sticky error flag in ``ifu_target[127]``.
+Each of these sets the sticky error flag in ``ifu_target[127]`` at the end of the cycle in which it is found (the packet's cycle in the east register, the redirect's acting cycle, stage B's first cycle), so bit 127 shows it from the next cycle.
 
 State
 -----
@@ -259,6 +259,7 @@ A sweep writes zero to rows 0 to 255 of a table, one row per cycle, and the tabl
 After reset every SRAM table is swept, rows 0 to 255 in cycles 1 to 256 (section Reset), so tables take part from cycle 257 on.
 A configuration invalidation starts the sweep of each named table in the cycle after the packet executes, and restarts one already running.
 Both banks or halves of a table sweep together.
+A sweep leaves the allocation pointers.
 The uBTB is cleared in one cycle at the end of the cycle in which its invalidation executes.
 
 FTQ meta words
@@ -270,7 +271,7 @@ word layout
 s1   63:47 zero; 46:0 start ``A[47:1]``
 s2   TAGE ``idx_t`` in bits ``16(t-1)+7`` to ``16(t-1)``, ``tag_t`` in the 8 bits above, for t = 1 to 4
 s3   7 bits per TAGE slot ``j = 4h + e``, at ``8j+6`` to ``8j``: counter (6:4), provider 0 to 4 (3:1), used (0); bit ``8j+7`` holds bit ``j`` of the first-hit byte: position (3:0), type (6:4), valid (7)
-s4   63:62 zero; 61:58 return-stack pointer before s4; 57:56 provider counter; 55:54 provider 0 to 3; 53:24 ITTAGE tags T3, T2, T1 (10 bits each, T1 lowest); 23:0 ITTAGE indices T3, T2, T1 (8 bits each, T1 lowest)
+s4   63:62 zero; 61:58 return-stack pointer before s4; 57:56 provider counter; 55:54 provider 0 to 3 of the ITTAGE lookup, recorded for every block; 53:24 ITTAGE tags T3, T2, T1 (10 bits each, T1 lowest); 23:0 ITTAGE indices T3, T2, T1 (8 bits each, T1 lowest)
 ==== ============================================================================
 
 The s1 word is written at the end of s1 (enqueue), the s2 word at the end of s2, and so on.
@@ -466,7 +467,7 @@ Such an update still holds s1 for two cycles.
 uBTB update
 ~~~~~~~~~~~
 
-Made for every commit inside the window, while the uBTB is enabled, on the entry whose tag is ``A[16:1]``:
+Made for every commit inside the window, while the uBTB is enabled, on the valid entry whose tag is ``A[16:1]``:
 
 * ``t`` set and found: end, type and target are written. The counter becomes 3 for a type other than conditional, ``inc`` when the end position was already ``o``, and 2 otherwise.
 * ``t`` set and not found: the entry at the replacement pointer is written (counter 2 for conditional, 3 otherwise) and the pointer advances modulo ``UBTB_ENTRIES``.
@@ -477,7 +478,7 @@ BTB update
 
 For each valid way of the two rows whose tag matches its line and whose position ``r`` lies in the block, with ``r <= o``:
 
-* ``r = o`` and ``t`` set: type becomes ``y`` and target ``T[15:1]``; a conditional way's bias is updated as below.
+* ``r = o`` and ``t`` set: type becomes ``y`` and target ``T[15:1]``, and when ``y`` is 0 the bias is updated as below.
 * ``M[r]`` set: the type becomes conditional, and the bias is ``inc`` when ``K[r]`` is set and ``dec`` otherwise.
 * otherwise the way is invalidated.
 
@@ -564,6 +565,6 @@ cycle          ``rst_n``    registers            ``ifu_valid``, ``ifu_squash_val
 * Only a redirect may be sent before the first credit. A resolve packet needs a credit, and the first one arrives in cycle 2.
 * ``ifu_ready`` has no lasting effect while the valid outputs are held low, and nothing the block does in cycles ``a + 1`` to 0 survives the reset.
 
-After the reset the FTQ and resolve queue are empty, the uBTB is invalid, the return stack is zero, history is zero, configuration is at its defaults and the run flag is clear.
+After the reset the FTQ and resolve queue are empty, the uBTB is invalid, the return stack is zero, history is zero, the BTB allocation pointers are 0, configuration is at its defaults and the run flag is clear.
 The SRAM tables keep unknown contents until their sweep in cycles 1 to 256.
 A restart redirect may be sent in cycle 0.

@@ -174,7 +174,7 @@ An FTQ index on a port has 7 bits, the slot and a wrap bit, so that age comparis
 
 * The fields that instruction fetch needs are held in flops, because the meta macros' read ports belong to training and recovery. Each entry is written through a clock gate of its own, at enqueue and on an override.
 * The west output register is loaded from the entry at the fetch pointer, one cycle after enqueue. ``ifu_ready`` only selects between two values prepared in advance, the entry at the fetch pointer and the one after it.
-* The queue counts as full at 63 entries. In the cycle after an accepted redirect only 64 entries hold s1, so the first block after a misprediction or replay always has a slot, even when the redirect names the youngest entry of a full queue. At 64 entries s1 waits for a commit, as it would for ``ifu_ready`` low. This happens after a second redirect with no commit between, or after a restart that keeps 64 entries for queued commits.
+* The queue counts as full at 63 entries. In the cycle after an accepted redirect only 64 entries hold s1, so the first block after a misprediction or replay always has a slot, even when the redirect names the youngest entry of a full queue. At 64 entries s1 waits until commits leave 62 entries, since the 64th slot is given only in the cycle after the redirect. This happens after a second redirect with no commit between, or after a restart that keeps 64 entries for queued commits.
 * An override of an entry that instruction fetch has accepted raises a squash and sends the entry again. An override of the entry that the output register holds or is loading withdraws it for one cycle and reloads it, so a stale copy cannot be sent without a squash.
 * A restart flushes from the first entry that no commit already sent covers, which it carries in its index field. Older entries stay for the commits still queued in the block, so the backend need not wait for its credits before an exception or interrupt.
 * A redirect or commit that names an entry outside the accepted window is ignored and sets the sticky error flag in ``ifu_target[127]``. A restart outside the window flushes from the commit pointer and sets the flag too.

@@ -44,7 +44,7 @@ CI on a clean clone of commit c01c6ea with an empty HOME passed 10 of 10 steps i
 | aspect ratio, east-west over north-south | 1.3 | 1.293 | the same |
 | scan chains | 8 | 8 chains, seven of 1,650 flops and one of 1,651; shift passes on the final netlist | shift passes on the ECO's netlist |
 | fetch rate, targets / (cycles - 2 x updates) | 0.99 or more | 1.00 (550 targets, 556 cycles, 3 updates) | the same RTL |
-| redirect latency, launch to capture | 5 cycles or fewer | 5 | the same RTL |
+| redirect latency, launch to capture | 5 cycles or fewer while the redirect keeps fewer than 64 entries | 5; a redirect that keeps 64 waits until commits leave 62 | the same RTL |
 | override penalty, s3 and s4 | 2 and 3 cycles | 2 and 3 | the same RTL |
 | uBTB entries | 24 to 40 | 24 | |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 |
