@@ -730,6 +730,7 @@ module eyre_bpu_model #(
               addr_t       a   = b_meta[0][46:0];
               addr_t       n   = t ? tgt : a + 47'(o) + 47'd1;
               logic [15:0] m   = b_pkt[77:62];
+              logic [15:0] k   = b_pkt[93:78];
               logic        need;
               int          hit = -1;
 
@@ -805,12 +806,28 @@ module eyre_bpu_model #(
                 else if (first[7] && first[3:0] == o) btb_change = !same_at_o;
                 else btb_change = t;
                 btb_change = btb_change && participates(T_BTB);
-                for (int r = 0; r <= int'(o); r++)
-                  if (m[r]) tage_change = 1'b1;
+                begin
+                  logic any_m = 1'b0;
+                  logic any_k = 1'b0;
+                  logic slot_move = 1'b0;
+                  for (int r = 0; r <= int'(o); r++) begin
+                    if (m[r]) any_m = 1'b1;
+                    if (m[r] && k[r]) any_k = 1'b1;
+                  end
+                  for (int j = 0; j < 8; j++) begin
+                    logic [7:0] slot = b_meta[2][8*j +: 8];
+                    if (slot[0] && (slot[3:1] != 3'd0 || slot[5])) slot_move = 1'b1;
+                  end
+                  tage_change = any_k || (any_m && slot_move);
+                end
                 tage_change = tage_change && b_meta_valid[0] && b_meta_valid[1] &&
                               (participates(T_TAGE1) || participates(T_TAGE1 + 1) || participates(T_TAGE1 + 2) || participates(T_TAGE1 + 3));
-                itt_change = b_meta_valid[2] && t && (y == 3'd4 || y == 3'd5) &&
-                             (participates(T_ITT1) || participates(T_ITT1 + 1) || participates(T_ITT1 + 2));
+                begin
+                  int prov = int'(b_meta[3][55:54]);
+                  itt_change = b_meta_valid[2] && t && (y == 3'd4 || y == 3'd5) &&
+                               ((prov != 0 && participates(T_ITT1 + prov - 1)) ||
+                                (fe.next != tgt && prov < 3 && participates(T_ITT1 + prov)));
+                end
                 need = need && (btb_change || tage_change || itt_change);
               end
               if (need) b_phase_next = B_WAIT;

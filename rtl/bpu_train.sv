@@ -176,6 +176,8 @@ module bpu_train
   logic        direct_type;
   logic        way_kept;
   logic [15:0] up_to_end;
+  logic [15:0] resolved_conditional;
+  logic        slot_can_move;
   logic        btb_change;
   logic        tage_change;
   logic        ittage_change;
@@ -187,15 +189,33 @@ module bpu_train
     for (int r = 0; r < 16; r++) begin
       up_to_end[r] = (4'(r) <= resolved_end);
     end
+    slot_can_move = 1'b0;
+    for (int j = 0; j < 8; j++) begin
+      slot_can_move = slot_can_move | (meta3[8*j] & ((meta3[8*j+1 +: 3] != 3'd0) | meta3[8*j+5]));
+    end
   end
+
+  // A used slot with a provider or a taken base bias can move. Slots are not paired with
+  // positions here, so such a slot beyond o still counts.
+  assign resolved_conditional = resolved_mask & up_to_end;
 
   assign hit_before = first_byte[7] & (first_byte[3:0] < resolved_end);
   assign hit_at = first_byte[7] & (first_byte[3:0] == resolved_end);
   assign direct_type = (resolved_type == 3'd1) | (resolved_type == 3'd2) | (resolved_type == 3'd6) | (resolved_type == 3'd7);
   assign way_kept = resolved_taken & direct_type & (first_byte[6:4] == resolved_type) & b_target_low_equal;
   assign btb_change = btb_enable & (!meta_s3_valid | hit_before | (hit_at & !way_kept) | (!hit_before & !hit_at & resolved_taken));
-  assign tage_change = (|tage_enable) & meta_s2_valid & meta_s3_valid & (|(resolved_mask & up_to_end));
-  assign ittage_change = (|ittage_enable) & meta_s4_valid & resolved_taken & is_indirect(resolved_type);
+  assign tage_change = (|tage_enable) & meta_s2_valid & meta_s3_valid &
+                       ((|(resolved_conditional & resolved_taken_mask)) | ((|resolved_conditional) & slot_can_move));
+
+  // ITTAGE provider and the table above it
+  logic [1:0] itt_provider;
+  logic [3:0] itt_part;
+
+  assign itt_provider = meta4[55:54];
+  assign itt_part = {1'b0, ittage_enable};
+  assign ittage_change = meta_s4_valid & resolved_taken & is_indirect(resolved_type) &
+                         (((itt_provider != 2'd0) & itt_part[itt_provider - 2'd1]) |
+                          (b_next_differs & (itt_provider != 2'd3) & itt_part[itt_provider]));
   assign update_needed = (b_mispredicted | weak_tage | weak_ittage) & (btb_change | tage_change | ittage_change);
   assign start_update = commit_inside & update_needed;
 
