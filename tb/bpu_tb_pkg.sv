@@ -44,6 +44,7 @@ package bpu_tb_pkg;
     logic [1:0]  source;
     logic        executed;
     logic        forced;
+    logic        head_replay;
     outcome_t    out;
     longint      accept_cycle;
     longint      exec_cycle;
@@ -325,6 +326,25 @@ package bpu_tb_pkg;
     p.add(w + 47'h508, site(ICALL, w + 47'h600));
     p.add(w + 47'h50b, site(RET, w));
     p.add(w + 47'h605, site(RET, w));
+    return p;
+  endfunction
+
+  // REPLAY PROGRAM
+  // A loop of jumps with never-taken conditionals on the way and one block without a branch.
+  // Once the BTB holds the jumps no commit of the loop wants an update, and every block has
+  // positions before its first branch.
+  function automatic program_model replay_program(addr_t x);
+    program_model p = new();
+    p.entry = x;
+    p.regions.push_back(x);
+    p.add(x + 47'h00c, site(JUMP, x + 47'h047));
+    p.add(x + 47'h04a, site(COND, x + 47'h060, NEVER));
+    p.add(x + 47'h055, site(JUMP, x + 47'h093));
+    p.add(x + 47'h0a1, site(JUMP, x + 47'h0c0));
+    p.add(x + 47'h0c9, site(COND, x + 47'h0e0, NEVER));
+    p.add(x + 47'h0ce, site(JUMP, x + 47'h118));
+    p.add(x + 47'h127, site(JUMP, x + 47'h200));
+    p.add(x + 47'h21b, site(JUMP, x));
     return p;
   endfunction
 

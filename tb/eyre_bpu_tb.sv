@@ -48,6 +48,7 @@ module eyre_bpu_tb;
   logic         model_be_credit;
 
   int           count_s3_override, count_s4_override, count_redirect, count_ignored, count_update;
+  int           count_update_changed;
   int           count_override_squash, count_override_withdraw, queue_count, override_stage_last;
   logic         train_decide_now, train_read_now, train_write_now, train_waiting_now;
   logic [6:0]   enq_now, commit_now, override_idx_last;
@@ -99,6 +100,7 @@ module eyre_bpu_tb;
     .count_redirect          (count_redirect),
     .count_ignored           (count_ignored),
     .count_update            (count_update),
+    .count_update_changed    (count_update_changed),
     .train_decide_now        (train_decide_now),
     .train_read_now          (train_read_now),
     .train_write_now         (train_write_now),
@@ -315,6 +317,7 @@ module eyre_bpu_tb;
   int           restarts_sent = 0;
   int           commits_sent = 0;
   int           packets_sent = 0;
+  int           head_replays_committed = 0;
 
   // Knobs
   int           ready_mode = 0;           // 0 always, 1 random, 2 bursts
@@ -331,6 +334,7 @@ module eyre_bpu_tb;
   bit           commit_on = 1'b1;
   int           commit_skip_percent = 0;
   int           replay_percent = 0;
+  int           replay_head_percent = 0;  // replays before the first branch of a block
   int           forced_type = JUMP;
   bit           idle_noise = 1'b1;
   int           reset_noise = 0;          // while rst_n is low: 0 idle, 1 random packets, 2 the packets below
@@ -377,8 +381,10 @@ module eyre_bpu_tb;
   bit           log_accept[$];
   bit           log_event[$];
   bit           log_update[$];
+  bit           log_update_changed[$];
   bit           log_ready[$];
   int           last_s3 = 0, last_s4 = 0, last_redirect_count = 0, last_update = 0, last_ignored = 0;
+  int           last_update_changed = 0;
 
   // Override penalty
   int           penalty_s3 = -1;
@@ -507,6 +513,7 @@ module eyre_bpu_tb;
     last_s4 = 0;
     last_redirect_count = 0;
     last_update = 0;
+    last_update_changed = 0;
     last_ignored = 0;
     last_restart_kept = 0;
     last_restart_outside = 0;
@@ -607,9 +614,18 @@ module eyre_bpu_tb;
     return 1'b1;
   endfunction
 
+  // Positions of a block before its first branch and before its predicted end
+  function automatic int branch_free_head(held_t h);
+    int limit = (h.end_pos < 4'd15) ? int'(h.end_pos) : 15;
+    for (int r = 0; r < limit; r++)
+      if (prog.sites.exists(h.start + 47'(r))) return r;
+    return limit;
+  endfunction
+
   // Executes the oldest block that is due, and redirects on a misprediction.
   function automatic bit execute_one(ref logic [63:0] pkt);
     int       i = -1;
+    int       head = 0;
     held_t    h;
     outcome_t out;
     for (int j = 0; j < held.size(); j++)
@@ -621,9 +637,17 @@ module eyre_bpu_tb;
       miss($sformatf("cycle %0d: block %0d starts at %h, the program is at %h", cyc, h.idx, h.start, arch_pc));
       arch_pc = h.start;
     end
+    if (!h.forced && replay_head_percent > 0) head = branch_free_head(h);
     if (h.forced) begin
       out = h.out;
       prog.apply_forced(h.start, out);
+    end else if (head > 0 && $urandom_range(99) < replay_head_percent) begin
+      // The program does not run a block replayed before its first branch, so the block that
+      // follows the replay runs its branches once.
+      out = fall_through(h.start);
+      out.o = 4'($urandom_range(head - 1));
+      out.next = h.start + 47'(out.o) + 47'd1;
+      h.head_replay = 1'b1;
     end else begin
       out = prog.resolve(h.start, int'(h.end_pos), h.taken, h.next);
     end
@@ -634,6 +658,10 @@ module eyre_bpu_tb;
     held[i] = h;
     arch_pc = out.next;
     if (h.forced) return 1'b0;
+    if (h.head_replay) begin
+      send_redirect_for(i, REPLAY, out, pkt);
+      return 1'b1;
+    end
     if (out.mispredicted) begin
       send_redirect_for(i, MISPREDICT, out, pkt);
       return 1'b1;
@@ -656,6 +684,7 @@ module eyre_bpu_tb;
     pkt = commit_packet(h.idx, h.out);
     bpu_commit = h.idx + 7'd1;
     commits_sent++;
+    if (h.head_replay) head_replays_committed++;
     return 1'b1;
   endfunction
 
@@ -825,6 +854,7 @@ module eyre_bpu_tb;
     bit ev = (count_s3_override != last_s3) || (count_s4_override != last_s4) ||
              (count_redirect != last_redirect_count) || (count_ignored != last_ignored);
     bit up = count_update != last_update;
+    bit up_changed = count_update_changed != last_update_changed;
     if (train_read_now && stage_valid_now[0]) cover_hold_s2++;
 
     // Valid entries
@@ -888,11 +918,13 @@ module eyre_bpu_tb;
     if (log_on) begin
       log_event.push_back(ev);
       log_update.push_back(up);
+      log_update_changed.push_back(up_changed);
     end
     last_s3 = count_s3_override;
     last_s4 = count_s4_override;
     last_redirect_count = count_redirect;
     last_update = count_update;
+    last_update_changed = count_update_changed;
     last_ignored = count_ignored;
   endtask
 
@@ -1064,7 +1096,7 @@ module eyre_bpu_tb;
   // TESTS
   task automatic test_workload();
     program_model p = workload_program(47'h0000_0040_0000, 40);
-    int     best_start = -1, best_len = 0, best_targets = 0, best_updates = 0;
+    int     best_start = -1, best_len = 0, best_targets = 0, best_updates = 0, best_changed = 0;
     int     trim_head = 8, trim_tail = 24;
     int     n;
     cycle_limit = 7000;
@@ -1090,11 +1122,12 @@ module eyre_bpu_tb;
         int s = i + trim_head;
         int e = j - trim_tail;
         if (e - s > 0) begin
-          int t = 0, u = 0;
+          int t = 0, u = 0, c = 0;
           bit all_ready = 1'b1;
           for (int k = s; k < e && k < log_accept.size(); k++) begin
             t += log_accept[k];
             u += log_update[k];
+            c += log_update_changed[k];
             all_ready &= log_ready[k];
           end
           if (all_ready && u > 0 && e - s > best_len) begin
@@ -1102,6 +1135,7 @@ module eyre_bpu_tb;
             best_len = e - s;
             best_targets = t;
             best_updates = u;
+            best_changed = c;
           end
         end
       end
@@ -1114,6 +1148,7 @@ module eyre_bpu_tb;
       $display("FIGURE cycles %0d", best_len);
       $display("FIGURE targets %0d", best_targets);
       $display("FIGURE updates %0d", best_updates);
+      $display("FIGURE updates_changed %0d", best_changed);
     end
     if (cover_hold_s2 == 0) miss("no table update with a block in s2");
   endtask
@@ -1898,6 +1933,41 @@ module eyre_bpu_tb;
     ready_force = -1;
   endtask
 
+  // Blocks replayed before their first branch are committed with nothing up to the replay
+  // position, so no table may be updated for them. The loop has no returns and no counter that
+  // stays weak: a return mispredicted after a replay would update a BTB way that already holds it.
+  task automatic test_replay_nochange();
+    program_model p = replay_program(47'h0000_0046_0000);
+    int updates_first, changed_first, replays_first;
+    int updates, changed, replays;
+    cycle_limit = cyc + 5000;
+    exec_min = 3;
+    exec_max = 5;
+    commit_min = 1;
+    commit_max = 3;
+    reset_dut(2);
+    start_program(p);
+    cycles(1000);
+
+    // Replays on the learned loop
+    replay_head_percent = 15;
+    updates_first = count_update;
+    changed_first = count_update_changed;
+    replays_first = head_replays_committed;
+    cycles(3000);
+    updates = count_update - updates_first;
+    changed = count_update_changed - changed_first;
+    replays = head_replays_committed - replays_first;
+    replay_head_percent = 0;
+    cycles(100);
+
+    $display("replays committed before the first branch of their block: %0d", replays);
+    $display("table updates: %0d", updates);
+    $display("table updates that changed an entry: %0d", changed);
+    if (replays == 0) miss("no block replayed before its first branch was committed");
+    if (updates != changed) miss($sformatf("%0d of %0d table updates changed no entry", updates - changed, updates));
+  endtask
+
   task automatic test_random();
     // Seeds pick a layout: short learnable blocks, functions on shared BTB rows, or a
     // program small enough that its taken blocks stay in the uBTB
@@ -2366,6 +2436,7 @@ module eyre_bpu_tb;
     commit_on = 1'b1;
     commit_skip_percent = 0;
     replay_percent = 0;
+    replay_head_percent = 0;
     forced_type = JUMP;
     idle_noise = 1'b1;
     stack_block = '0;
@@ -2386,6 +2457,7 @@ module eyre_bpu_tb;
       "reset_sweep":     test_reset_sweep();
       "ubtb_size":       test_ubtb_size();
       "learn":           test_learn();
+      "replay_nochange": test_replay_nochange();
       "random":          test_random();
       "restart_queued":  test_restart_queued();
       "accept_override": test_accept_override();
