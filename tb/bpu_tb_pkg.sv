@@ -348,6 +348,23 @@ package bpu_tb_pkg;
     return p;
   endfunction
 
+  // FAR PROGRAM
+  // Two blocks, each with a never-taken conditional ahead of a direct call or jump into the other
+  // block's 64 KB region. The BTB keeps target bits 15:1 only, so s3 mispredicts both branches on
+  // every pass, and once the BTB holds them their commits give no table anything to change.
+  function automatic program_model far_program(addr_t z);
+    program_model p = new();
+    addr_t        f = z + 47'h1_0040;
+    p.entry = z;
+    p.regions.push_back(z);
+    p.regions.push_back(f);
+    p.add(z + 47'h003, site(COND, z + 47'h020, NEVER));
+    p.add(z + 47'h009, site(CALL, f));
+    p.add(f + 47'h002, site(COND, f + 47'h020, NEVER));
+    p.add(f + 47'h00b, site(JUMP, z));
+    return p;
+  endfunction
+
   // Branch k of the grid sits at block position k mod 16, in bank k / 16.
   function automatic addr_t grid_branch(addr_t x, int k);
     return x + 47'h800 + 47'(k * 'h40 + 'h20 + (k / 16) * 'h10 + (k * 5) % 16);

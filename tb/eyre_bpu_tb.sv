@@ -318,6 +318,7 @@ module eyre_bpu_tb;
   int           commits_sent = 0;
   int           packets_sent = 0;
   int           head_replays_committed = 0;
+  int           far_commits = 0;
 
   // Knobs
   int           ready_mode = 0;           // 0 always, 1 random, 2 bursts
@@ -685,7 +686,19 @@ module eyre_bpu_tb;
     bpu_commit = h.idx + 7'd1;
     commits_sent++;
     if (h.head_replay) head_replays_committed++;
+    if (far_after_conditional(h)) far_commits++;
     return 1'b1;
+  endfunction
+
+  // A direct jump or call taken at o into another 64 KB region, after a conditional that was not
+  // taken, which s3 predicted from a BTB way holding its type and target bits 15:1
+  function automatic bit far_after_conditional(held_t h);
+    outcome_t    out = h.out;
+    addr_t       at = h.start + 47'(out.o);
+    logic [15:0] up_to_o = (16'd2 << out.o) - 16'd1;
+    return out.t && (out.y == 3'(JUMP) || out.y == 3'(CALL)) && (out.m & up_to_o) != '0 && out.k == '0 &&
+           out.target[46:15] != at[46:15] && h.taken && h.end_pos == out.o && h.btype == out.y &&
+           h.next[14:0] == out.target[14:0] && h.next != out.target;
   endfunction
 
   // Every accepted copy that has not been squashed matches its entry, so a stale copy is
@@ -1675,10 +1688,11 @@ module eyre_bpu_tb;
     ready_force = -1;
   endtask
 
-  // Tables take part once their sweep after reset has ended. An update whose table read
-  // falls in the last sweep cycle writes nothing, one a cycle later writes the BTB.
+  // Tables take part from the cycle after their sweep after reset. A commit decided in the sweep
+  // makes no update, as no table taking part could change; one decided in the first cycle after
+  // it reads the tables in the next cycle and writes the BTB.
   localparam int SWEEP_LAST = 256;    // last cycle of the sweep after reset
-  localparam int TRAIN_READ = 4;      // cycles from a commit's send to its table read
+  localparam int TRAIN_DECIDE = 3;    // cycles from a commit's send to its decision in stage B
 
   task automatic test_reset_sweep();
     addr_t        x = 47'h0000_0599_0000;
@@ -1686,20 +1700,52 @@ module eyre_bpu_tb;
     cycle_limit = cyc + 4000;
     p.entry = x;
     p.regions.push_back(x);
-    for (int i = 0; i < 2; i++) begin
-      int           sent = SWEEP_LAST - TRAIN_READ + i;
+    for (int i = 0; i < 3; i++) begin
+      int           decide = SWEEP_LAST - 1 + i;
+      bit           swept = decide <= SWEEP_LAST;
+      string        what = $sformatf("commit decided in cycle %0d after reset", decide);
+      int           updates, changed;
+      int           decided = -1;
+      int           held_cycles = 0;
+      int           gaps = 0;
       bit           written;
       logic [127:0] t;
       reset_dut(2);
       exec_on = 1'b0;
       commit_on = 1'b0;
-      start_program(p);
-      accept_through(7'd3);
 
-      // Entry 0 ends with a jump that the tables do not know, so its commit needs an update
-      wait (since_reset == sent);
+      // ifu_ready stays high from the restart on, so that a hold of s1 shows as missing offers
+      prog = p;
+      expect_progress = 1'b1;
+      ready_force = 1;
+      ask_restart(RESTART, x);
+      req_at = decide - TRAIN_DECIDE - 24;
+      wait (!req_valid);
+
+      // Entry 0 ends with a jump that the tables do not know
+      wait (since_reset == decide - TRAIN_DECIDE);
+      updates = count_update;
+      changed = count_update_changed;
       commit_through(7'd0, jump_at(15, x + 47'd16));
+      while (since_reset < decide + 8) begin
+        @(negedge clk);
+        if (train_decide_now && decided < 0) decided = int'(since_reset);
+        if (train_read_now || train_write_now) held_cycles++;
+        if (since_reset > decide && !dut_ifu_valid) gaps++;
+      end
       wait_handled();
+      if (decided != decide) miss($sformatf("%s: stage B decided in cycle %0d", what, decided));
+
+      // No update in the sweep
+      if (swept && (count_update != updates || held_cycles > 0 || gaps > 0))
+        miss($sformatf("%s, in the sweep: updates %0d, s1 held %0d cycles, %0d cycles with no offer", what,
+                       count_update - updates, held_cycles, gaps));
+
+      // One update after it
+      if (!swept && (count_update - updates != 1 || count_update_changed - changed != 1 || held_cycles != 2 ||
+                     gaps != 2))
+        miss($sformatf("%s, after the sweep: updates %0d, changing a row %0d, s1 held %0d cycles, %0d cycles with no offer",
+                       what, count_update - updates, count_update_changed - changed, held_cycles, gaps));
 
       // The uBTB now predicts the jump, and s3 keeps it only if the BTB was written
       ready_force = 0;
@@ -1710,12 +1756,11 @@ module eyre_bpu_tb;
       written = t[126:125] == 2'd1 && t[105];
       if (!dut_ifu_valid || t[46:0] != x || t[100:94] != 7'd1)
         miss($sformatf("sweep trial %0d: no target of entry 1 at %h after the restart", i, x));
-      else if (written && i == 0)
-        miss($sformatf("commit sent in cycle %0d after reset: BTB written by a table read in cycle %0d, in the sweep",
-                       sent, sent + TRAIN_READ));
-      else if (!written && i == 1)
-        miss($sformatf("commit sent in cycle %0d after reset: BTB not written by a table read in cycle %0d (source %0d)",
-                       sent, sent + TRAIN_READ, t[126:125]));
+      else if (written && swept)
+        miss($sformatf("%s: BTB written, though the sweep ran in that cycle", what));
+      else if (!written && !swept)
+        miss($sformatf("%s: BTB not written by the table read in cycle %0d (source %0d)", what, decide + 1,
+                       t[126:125]));
       ready_force = -1;
     end
   endtask
@@ -1940,6 +1985,7 @@ module eyre_bpu_tb;
     program_model p = replay_program(47'h0000_0046_0000);
     int updates_first, changed_first, replays_first;
     int updates, changed, replays;
+    int far_first, far;
     cycle_limit = cyc + 5000;
     exec_min = 3;
     exec_max = 5;
@@ -1966,6 +2012,27 @@ module eyre_bpu_tb;
     $display("table updates that changed an entry: %0d", changed);
     if (replays == 0) miss("no block replayed before its first branch was committed");
     if (updates != changed) miss($sformatf("%0d of %0d table updates changed no entry", updates - changed, updates));
+
+    // Far direct branches after a never-taken conditional. Once the BTB holds them, each commit is
+    // mispredicted, but its conditional has no BTB way and so no TAGE slot, and none may make an update.
+    cycle_limit = cyc + 3000;
+    start_program(far_program(47'h0000_0047_0000), FLUSH);
+    cycles(300);
+    updates_first = count_update;
+    changed_first = count_update_changed;
+    far_first = far_commits;
+    cycles(1500);
+    updates = count_update - updates_first;
+    changed = count_update_changed - changed_first;
+    far = far_commits - far_first;
+
+    $display("commits of far branches after a never-taken conditional, mispredicted by s3: %0d", far);
+    $display("table updates on the far branches: %0d", updates);
+    $display("table updates on the far branches that changed an entry: %0d", changed);
+    if (far < 20) miss($sformatf("%0d commits of far branches after a never-taken conditional, fewer than 20", far));
+    if (updates > 0)
+      miss($sformatf("%0d table updates for far branches after a never-taken conditional, %0d changing an entry",
+                     updates, changed));
   endtask
 
   task automatic test_random();
@@ -2154,6 +2221,7 @@ module eyre_bpu_tb;
     addr_t  x = p.entry;
     int     kept = cover_restart_kept;
     int     ignored;
+    int     updates;
     index_t first = last + 7'd1;
     string  what = $sformatf("restart %0d cycles after the commit of %0d", offset, last);
 
@@ -2168,7 +2236,10 @@ module eyre_bpu_tb;
     cycles(2);
     if (commit_now != 7'd10) miss($sformatf("%s: commit pointer %0d before the trial", what, commit_now));
 
-    // Both commits need a table update, so the second waits behind the first
+    // Wait for the BTB to take part after its sweep, since no update is made before. Both jumps are
+    // new to it, so each commit makes an update and the second waits behind the first.
+    wait (since_reset > SWEEP_LAST);
+    updates = count_update;
     commit_through(7'd10, jump_at(15, x + 47'd176), 1'b1);
     commit_through(last, jump_at(15, x + 47'(16 * (int'(last) + 1))));
     arm_capture();
@@ -2182,10 +2253,12 @@ module eyre_bpu_tb;
                      captured_target[46:0], first, handler));
     if (offset == 0 && squash_commit != 7'd10) miss($sformatf("%s: a commit was handled before the restart", what));
     if (cover_restart_kept == kept) miss($sformatf("%s: the restart kept no entry", what));
+    wait_handled();
+    if (count_update - updates != 2)
+      miss($sformatf("%s: %0d table updates for the commits of 10 and %0d, not 2", what, count_update - updates, last));
 
     if (offset == 0 && last == 7'd11) begin
       // The queued commits free 10 and 11, and the handler's blocks stay
-      wait_handled();
       cycles(2);
       if (commit_now != 7'd12 || index_t'(enq_now - commit_now) < 7'd2)
         miss($sformatf("%s: commit pointer %0d and enqueue pointer %0d once the commits are handled", what,
