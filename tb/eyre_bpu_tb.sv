@@ -2035,6 +2035,59 @@ module eyre_bpu_tb;
                      updates, changed));
   endtask
 
+  // Two conditionals 0x10000 halfwords apart, each at position 4 of a block that starts a line in
+  // bank 1. Reached by restarts, with zero history, they share every TAGE row and entry 0 of half 1
+  // and differ in their tags. The first takes T3's entry and earns a useful bit there, which its next
+  // misprediction must take back. Only then may the second, mispredicted by T2, replace it.
+  task automatic test_tage_useful();
+    addr_t        first = 47'h0000_0392_0010;
+    addr_t        second = first + 47'h1_0000;
+    logic [15:0]  conditional = 16'h0010;
+    logic [127:0] t;
+    cycle_limit = cyc + 4000;
+    reset_dut(2);
+    prog = new();
+    prog.entry = first;
+    prog.regions.push_back(first);
+    prog.regions.push_back(second);
+    exec_on = 1'b0;
+    commit_on = 1'b0;
+
+    // uBTB and T4 off
+    send_packet(config_packet(7'd8, 7'd16, 7'd32, 7'd64, 7'd8, 7'd16, 7'd32, 10'h3de, 9'h000));
+    wait_handled();
+    wait (since_reset > SWEEP_LAST);
+
+    // First branch into T1, T2 and T3
+    visit_block(first, taken_at(4, COND, first + 47'h40, conditional, conditional), t);
+    expect_target("first branch, new", t, 0);
+    visit_block(first, not_taken(first, conditional), t);
+    expect_target("first branch from T1", t, 2, first + 47'h40, 4);
+    visit_block(first, taken_at(4, COND, first + 47'h40, conditional, conditional), t);
+    expect_target("first branch from T2", t, 0);
+
+    // T3 right, then wrong
+    visit_block(first, taken_at(4, COND, first + 47'h40, conditional, conditional), t);
+    expect_target("first branch from T3", t, 2, first + 47'h40, 4);
+    visit_block(first, not_taken(first, conditional), t);
+    expect_target("first branch from T3 again", t, 2, first + 47'h40, 4);
+
+    // Second branch into T1 and T2, with T2 right once
+    visit_block(second, taken_at(4, COND, second + 47'h40, conditional, conditional), t);
+    expect_target("second branch, new", t, 0);
+    visit_block(second, not_taken(second, conditional), t);
+    expect_target("second branch from T1", t, 2, second + 47'h40, 4);
+    visit_block(second, not_taken(second, conditional), t);
+    expect_target("second branch from T2", t, 0);
+
+    // T2 wrong, its counter still below 4
+    visit_block(second, taken_at(4, COND, second + 47'h40, conditional, conditional), t);
+    expect_target("second branch from T2 again", t, 0);
+    probe_block(second, t);
+    expect_target("second branch after T3's entry was replaced", t, 2, second + 47'h40, 4);
+    ready_force = -1;
+  endtask
+
   task automatic test_random();
     // Seeds pick a layout: short learnable blocks, functions on shared BTB rows, or a
     // program small enough that its taken blocks stay in the uBTB
@@ -2531,6 +2584,7 @@ module eyre_bpu_tb;
       "ubtb_size":       test_ubtb_size();
       "learn":           test_learn();
       "replay_nochange": test_replay_nochange();
+      "tage_useful":     test_tage_useful();
       "random":          test_random();
       "restart_queued":  test_restart_queued();
       "accept_override": test_accept_override();
