@@ -22,7 +22,7 @@ A row marked open has no test or record yet.
      - A training update held every stage, so the macro data of the block in s2 was lost and had to be read again. An update then cost three prediction cycles, and with an update for every block the rate fell to one block in four cycles against one in three.
      - serious
      - A hold stops s1 only. Blocks in s2 to s4 keep moving and capture their data.
-     - Every run checks that a block in s2 keeps moving through a hold, and ``test=workload`` requires it. The ``fetch_rate`` goal of ``test=workload`` measured 1.00 with updates in its window.
+     - Every run checks that a block in s2 keeps moving through a hold, and ``test=workload`` requires it. The ``fetch_rate`` goal of ``test=workload`` measured 1.00 with 3 updates in its window, all of which changed an entry.
    * - R2
      - After a redirect loaded the fetch address at E2, a training update took the table port, so the first new target reached instruction fetch at E6 or E7.
      - serious
@@ -108,3 +108,13 @@ A row marked open has no test or record yet.
      - serious (the credit), minor (the rest)
      - The three valid outputs are ANDed with the reset register. The interface and the specification state the cycle-0 rules, the credit rule after reset and the output path, which sign-off times against the output budgets.
      - ``test=reset`` and ``test=reset_restart`` (resets of 1 to 8 cycles in mid-traffic, restarts in cycles 0 to 2, transfers while ``rst_n`` is low dropped) and the reset-window check in every run. The first version failed ``test=reset`` seed 6 with nine credits.
+   * - R19
+     - Update decision, reviewed from the requirements and the specification alone. A block with a never-taken conditional at ``r = 3`` and a direct call at ``r = 9`` to a target outside its 64 KB region is mispredicted by s3 on every execution. Its commit (``o = 9``, ``t = 1``, ``y = 2``, ``M`` with bit 3, ``K = 0``) counted TAGE as able to change because ``M`` had a bit up to ``o``. The conditional's slot is unused with direction 0 and the call's way already holds type 2 and ``T[15:1]``, so the write changed nothing and s1 lost two cycles on each execution.
+     - serious
+     - TAGE counts as able to change only when a taken conditional lies up to ``o``, or a conditional lies up to ``o`` and a used slot has a provider or a taken base bias. ITTAGE asks whether table ``P`` or ``P + 1`` takes part.
+     - ``test=replay_nochange`` on the learn line. Learned blocks replayed before their first branch make no update (193 replays; on the release 1.0.1 RTL 175 of 175 such updates changed nothing). Far calls and jumps behind never-taken conditionals make none (150 commits; 149 updates, none changing an entry, with the first version of the TAGE clause). ``test=reset_sweep`` requires that a commit decided while every table sweeps makes no update and holds no s1 cycle.
+   * - R20
+     - A correctly predicted block whose first BTB hit is a conditional way of a line 2 MB away (equal address bits 20:5) at ``q = 4`` ends at a correctly predicted direct jump at ``o = 10`` with ``M = 0``. The BTB update would invalidate the way at 4, but no update is wanted, so the stale way keeps one of the row's four ways.
+     - minor
+     - None. An update is wanted under the same conditions as before, and the loss is in prediction accuracy only, for aliasing across megabytes of hot code.
+     - No test.

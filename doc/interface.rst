@@ -461,7 +461,7 @@ With ``q`` the position in the valid first-hit byte of the s3 word, the rules ar
 * ITTAGE: the s4 word is valid, ``t`` is set, ``y`` is 4 or 5, and either the provider ``P`` is not 0 and table ``P`` takes part, or the entry's next differs from ``T``, ``P < 3`` and table ``P + 1`` takes part.
 
 These rules see the rows only as the prediction saw them, so an update can still leave every row as it read it.
-That happens when a counter or a useful field is already at its limit, when the rows have changed since the prediction, or when the slot that lets TAGE change holds a branch beyond ``o``, since slots are not paired with positions in this test.
+That happens when a counter or a useful field is already at its limit, when the rows have changed since the prediction, when the slot that lets TAGE change holds a branch beyond ``o`` (slots are not paired with positions in this test), or when a return or indirect branch at ``o`` already holds ``T[15:1]``, whose way's target bits the entry does not show.
 Such an update still holds s1 for two cycles.
 
 uBTB update
