@@ -232,7 +232,7 @@ The backend sends at most one packet per cycle on the 96-bit resolve channel, an
 Packets enter an 8-entry resolve queue, and ``be_credit`` pulses once for each entry freed.
 After reset the block returns all eight credits, one per cycle.
 
-* A commit packet carries the FTQ index and the block's resolved outcome. Training reads the four meta words at that index and decides from them and the FTQ fields alone which tables change. Training uses the indices and tags stored at prediction, so a history-length change does not make it recompute them.
+* A commit packet carries the FTQ index and the block's resolved outcome. Training reads the four meta words at that index and decides from them, the FTQ fields and the tables that take part which tables change. Training uses the indices and tags stored at prediction, so a history-length change does not make it recompute them.
 * An update takes a read cycle and a write cycle of the tables, with s1 held in both. The read does not fall in the cycle after a redirect was in the east register, and an update whose read meets a redirect is retried.
 * A configuration packet sets the enables of each table, the history lengths and table invalidation. It applies to blocks that enter s1 after it executes, and blocks in flight keep the indices and flags they were predicted with.
 * Redirect recovery and training share the meta read ports, and recovery goes first.
