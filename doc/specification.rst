@@ -366,8 +366,8 @@ With the planned 8,200 um2 of cells:
 
 That is a core of about 220 x 170 um.
 The outline was computed from the netlist of the first routed pass (run B) and has been fixed since RTL freeze at a die of 222.102 x 172.8 um (38,379 um2, inside the die-area goal of 37,600 to 38,400 um2) and a core of 217.782 x 168.48 um.
-The FTQ select tree grew the netlist after that, so the frozen netlist starts at 54.1%, and 53% would need a die of 39,123 um2, above the goal.
-Without synthesis's buffers the floorplan's database starts at 53.2%.
+The FTQ select tree grew the netlist after that, so the frozen netlist starts at 54.1% in release 1.0 and at 54.3% with the update decision of run L, and 53% would need a die of 39,123 um2, above the goal.
+Without synthesis's buffers the floorplan's database starts at 53.2% and 53.4%.
 
 Redirects and commits enter on the east, and fetch targets leave on the west, so the data flow runs east to west across the macro field.
 
@@ -467,7 +467,7 @@ The hold line is the least certain and is measured after the first clock tree.
 The estimate is checked against synthesis and against the cell count by class after the first clock tree, both recorded in runs/.
 If the count stays off 50,000 with the uBTB at the end of its range, the estimate is corrected rather than the design.
 The frozen RTL (commit 4817f82) places 58,166 cells.
-Release 1.0 (run J) holds 62,618 placed cells in the frozen level's final database and 66,059 in the ECO's, 25% and 32% above the requirements' estimate of about 50,000.
+Release 1.0 (run J) holds 62,618 placed cells in the frozen level's final database and 66,059 in the ECO's, 25% and 32% above the requirements' estimate of about 50,000. With the update decision of run L the frozen level holds 64,261.
 The estimate is therefore corrected by class, and ``make check-targets`` holds each level within 10% of its corrected total.
 It prints the requirements' 50,000 beside the figure.
 

@@ -261,3 +261,12 @@ The layout picture ``layout.png`` is written by ``make picture`` from the newest
      - 0 at global route
      - 0 router violations after every route; sign-off DRC pass at both levels
      - 62,618 frozen (estimate 62,500), 66,059 after the ECO (estimate 65,700); 0 banned left
+   * - `run L: the update rule and the frozen level from an empty build folder <20-update-rule.rst>`_
+     - ce32610, ce32610 (sign-off at ec7550f)
+     - frozen: final database, views, sign-off run with --record (SIGNOFF FAIL on clocks and electrical); ECO not run
+     - +7.32 at SS on the frozen route
+     - 0
+     - +0.7 ps at FF at sign-off
+     - 0 at global route
+     - 0 router violations after the route and the reroute; sign-off DRC pass
+     - 64,261 frozen (estimate 62,500); 22,462 banned before the ECO

@@ -5,88 +5,89 @@ It predicts one fetch block of up to 32 bytes per cycle with a 24-entry first-le
 It is hardened flat on ASAP7 at 900 MHz with 17 SRAM macros, and taken through the kit-update ECO.
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and their behaviour in [doc/interface.rst](doc/interface.rst), and what chip integration receives in [doc/integration.rst](doc/integration.rst).
 
-![Final database of the frozen level, run G (commit 48a47b4), which runs J and K rebuilt with the same figures: macros grey, flops blue, clock tree red, clock gates orange, hold delay cells green, other logic light grey; the FTQ entries stand as rows in the west strip](runs/layout.png)
+![Final database of the frozen level, run L (flow inputs of commit ce32610): macros grey, flops blue, clock tree red, clock gates orange, hold delay cells green, other logic light grey; the FTQ entries stand as rows in the west strip](runs/layout.png)
 
-Release 1.0.1 is commit c01c6ea.
-Its `make signoff` (run K, [runs/19-release.rst](runs/19-release.rst)) exits 0 and gives:
+Training now makes a table update only when a table that takes part can change by the outcome (commit ce32610, interface specification, section Table update), so a replay of a learned block, a table being swept or a far direct branch no longer costs s1 two cycles.
+Run L rebuilt the frozen level on this RTL from an empty build folder ([runs/20-update-rule.rst](runs/20-update-rule.rst)), and its sign-off run at commit ec7550f gives:
 
-    SIGNOFF PASS eyre_bpu: 31 passed; not applicable: frozen, antenna, levels
-    SIGNOFF PASS eyre_bpu_eco: 32 passed; not applicable: antenna, levels
+    SIGNOFF FAIL eyre_bpu (not signed off): 28 passed; failed: clocks, electrical; not applicable: frozen, antenna, levels, record
 
-Every own check passes at both levels: the four-state simulation, the scan shift through all 8 chains, the frozen grid and macros, and every target of `make check-targets`.
-The design is signed off at both levels.
+The two misses are one net each, 25 scan-enable pins over the 320 ps slew limit (worst 333 ps at FF) and 13 clock pins of one leaf over 60 ps at TT (worst 68.7 ps), and both stand in `signoff/pending`.
+The kit-update ECO has not yet been run on run L's database, so the level `eyre_bpu_eco` is open on this RTL.
+The design at this commit is therefore not signed off.
+Release 1.0.1 (commit c01c6ea) is the last release, signed off at both levels with the earlier update decision.
 
 ## Targets and results
 
-The frozen level's figures come from its final database, which run J built from an empty folder and run K's finish wrote again byte for byte (SHA-256 916f47aa...).
-The ECO's figures come from run K, whose ECO steps ran again with the reroute fix of commit d0323fd ([runs/18-eco-reroute.rst](runs/18-eco-reroute.rst)).
-The sign-off figures of both levels are those of `make signoff` at the release commit c01c6ea ([runs/19-release.rst](runs/19-release.rst)).
-They are timed by `signoff` at SS, TT and FF with 5% OCV, 35 ps of setup and 8 ps of hold uncertainty, the ECO with the updated extraction rules.
+The frozen level's figures come from run L's final database (SHA-256 24efe8c0...), built from an empty folder on the RTL of commit ce32610, and from its sign-off run at commit ec7550f ([runs/20-update-rule.rst](runs/20-update-rule.rst)).
+The ECO's figures are those of release 1.0.1: run K's ECO on run J's frozen database, with the earlier update decision, signed off at commit c01c6ea ([runs/19-release.rst](runs/19-release.rst)). They are not figures of the current RTL.
+Both are timed by `signoff` at SS, TT and FF with 5% OCV, 35 ps of setup and 8 ps of hold uncertainty, the ECO with the updated extraction rules.
 Timing, power and IR figures rest on the macros' typical-only views (derated by 10%) and are estimates in that respect.
-CI on a clean clone of commit c01c6ea with an empty HOME passed 10 of 10 steps in 14 minutes (`.ci/run`), beside a sign-off run.
+The function figures (fetch rate, latency, penalties, coverage, mutants) are those of the current testbench on the current RTL.
+CI on a clean clone of commit 8ab6c17 with an empty HOME passed 10 of 10 steps in 14 minutes (`.ci/run`).
 
-| target | specification | frozen level | kit-update ECO, run K |
+| target | specification | frozen level, run L | kit-update ECO, run K (release 1.0.1) |
 |---|---|---|---|
-| setup, period 1111 ps | no negative slack | met at every corner and mode, worst +8.4 ps at SS | met, worst +12.9 ps at SS |
-| hold at SS, TT and FF | no negative slack | +14.7, +11.3 and +4.9 ps | +17.3, +11.8 and +4.6 ps |
-| port-register skew | 5% of the period (55.6 ps) | 29.9 ps at SS | 33.1 ps at SS |
-| clock slew at TT | 60 ps | 36.4 ps | 40.3 ps |
-| signal slew, capacitance | Liberty limits | met at every corner and mode, worst slew 315.3 of 320 ps at FF, capacitance 18.3 of 23.0 fF | met at every corner and mode, worst slew 312.0 of 320 ps at FF, capacitance 17.7 of 23.0 fF |
-| routing, DRC, LVS | clean; no DRC class beyond a stock block's | 0 router violations; routing, DRC (the deck ran on 83 of 414 windows; markers only in rules that stock blocks break too) and LVS pass | the same; every signal net routed again under the updated rules |
-| static IR drop per rail | 3% | 2.52% on VDD | 2.52% on VDD |
-| power at TT on the workload | | 149.9 mW | 152.4 mW |
-| SLVT share | 35% at most | 8.2% | 9.1% |
-| banned instances of the kit update | none after the ECO | 21,518 before the ECO | 0 (22,005 swapped to another master, 3,445 cells added, 4 removed, 8,372 moved) |
+| setup, period 1111 ps | no negative slack | met at every corner and mode, worst +7.3 ps at SS | met, worst +12.9 ps at SS |
+| hold at SS, TT and FF | no negative slack | +12.5, +11.0 and +0.7 ps | +17.3, +11.8 and +4.6 ps |
+| port-register skew | 5% of the period (55.6 ps) | 37.3 ps at SS | 33.1 ps at SS |
+| clock slew at TT | 60 ps | missed: 68.7 ps at 13 sinks of one leaf of the update state's gated clock | 40.3 ps |
+| signal slew, capacitance | Liberty limits | slew missed at 25 scan-enable pins of one net, worst 333.4 of 320 ps at FF; capacitance 20.0 of 23.0 fF | met at every corner and mode, worst slew 312.0 of 320 ps at FF, capacitance 17.7 of 23.0 fF |
+| routing, DRC, LVS | clean; no DRC class beyond a stock block's | 0 router violations; routing, DRC and LVS pass | the same; every signal net routed again under the updated rules |
+| static IR drop per rail | 3% | 2.52% on VDD, 2.34% on VSS | 2.52% on VDD |
+| power at TT on the workload | | 148.7 mW | 152.4 mW |
+| SLVT share | 35% at most | 9.1% | 9.1% |
+| banned instances of the kit update | none after the ECO | 22,462 before the ECO | 0 (22,005 swapped to another master, 3,445 cells added, 4 removed, 8,372 moved) |
 | outline, pins, macros, power grid | unchanged by the ECO | | unchanged (`[frozen]` table of the sign-off, `make check-frozen-grid`) |
-| placed cells | about 50,000 as first estimated; the specification's corrected estimate +-10% | 62,618 against 62,500 (+25% on 50,000) | 66,059 against 65,700 (+32% on 50,000) |
+| placed cells | about 50,000 as first estimated; the specification's corrected estimate +-10% | 64,261 against 62,500 (+28.5% on 50,000) | 66,059 against 65,700 (+32% on 50,000) |
 | die area | 37,600 to 38,400 um2 | 38,379 um2 (222.102 x 172.8 um) | the same |
-| starting utilization | 53% | 54.1% of the synthesized netlist with scan flops and synthesis's buffers (53.2% without the buffers, as the floorplan's database holds it) | the same |
+| starting utilization | 53% | 54.3% of the synthesized netlist with scan flops and synthesis's buffers (53.4% without the buffers) | the same as run J's frozen level, 54.1% |
 | aspect ratio, east-west over north-south | 1.3 | 1.293 | the same |
-| scan chains | 8 | 8 chains, seven of 1,650 flops and one of 1,651; shift passes on the final netlist | shift passes on the ECO's netlist |
-| fetch rate, targets / (cycles - 2 x updates) | 0.99 or more | 1.00 (550 targets, 556 cycles, 3 updates) | the same RTL |
-| redirect latency, launch to capture | 5 cycles or fewer while the redirect keeps fewer than 64 entries | 5; a redirect that keeps 64 waits until commits leave 62 | the same RTL |
-| override penalty, s3 and s4 | 2 and 3 cycles | 2 and 3 | the same RTL |
+| scan chains | 8 | 8 chains, six of 1,650 flops and two of 1,651; shift passes on the final netlist | shift passes on the ECO's netlist |
+| fetch rate, targets / (cycles - 2 x updates that changed an entry) | 0.99 or more | 1.00 (550 targets, 556 cycles, 3 updates, all 3 changed an entry) | not measured on the release 1.0.1 RTL with this formula |
+| redirect latency, launch to capture | 5 cycles or fewer while the redirect keeps fewer than 64 entries | 5; a redirect that keeps 64 waits until commits leave 62 | the same |
+| override penalty, s3 and s4 | 2 and 3 cycles | 2 and 3 | the same |
 | uBTB entries | 24 to 40 | 24 | |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 |
 | antennas | clean | the kit has no antenna rules | the same |
-| RTL coverage, lines and branches | 90% | 100% and 100% | 100% and 100% |
-| mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| RTL coverage, lines and branches | 90% | 100% and 100% | 100% and 100% (release 1.0.1 bench) |
+| mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (release 1.0.1 bench) |
+
+All 3 updates in the workload's window changed an entry. The update decision still makes updates that change nothing in the cases that the interface specification lists (a counter or useful field at its limit, rows changed since the prediction, a movable slot beyond the resolved end, a return or indirect branch that keeps its target bits).
 
 The requirements estimated about 50,000 placed cells.
-With the uBTB at 24 entries, the end of its range nearest that figure, the frozen level holds 62,618 and the ECO 66,059 (run J and run K).
+With the uBTB at 24 entries, the end of its range nearest that figure, the frozen level holds 64,261 (run L) and release 1.0.1's ECO 66,059 (run K).
 By class the difference is the FTQ select tree, which lets the entries stand as rows (about 8,200 logic cells), the buffers that timing-driven placement inserts (about 4,900), the units' own logic, about 3,000 cells above its first estimate, and the ECO's decompositions (3,205 cells), while the clock tree (3,355) and hold cells (1,120 frozen, 1,176 ECO) come out below their estimate.
 The specification's section Size corrects the estimate by class to 62,500 and 65,700, and `make check-targets` holds each level within 10% of it.
-Starting utilization is 54.1%, above 53%, because the FTQ select tree grew the netlist after the outline was fixed inside the die-area goal.
+Starting utilization is 54.3% (run L), above 53%, because the FTQ select tree grew the netlist after the outline was fixed inside the die-area goal.
+
+## Since release 1.0.1
+
+Closed:
+- Training's update decision restores the requirement that an update is made only when an entry changes, as far as the meta words, the FTQ fields and the tables' participation can tell. The s3 meta word carries the block's first BTB hit for it, the reference model follows the rule, and the interface specification gives it in section Table update with the cases it cannot decide.
+- The throughput goal deducts only the updates that changed an entry, and the workload prints `FIGURE updates_changed` (3 of 3 in its window).
+- New tests: `replay_nochange` (learned blocks replayed before their first branch, 175 of 175 updates changing nothing on the release 1.0.1 RTL and none made now; far calls and jumps behind never-taken conditionals, no update), `tage_useful` (a TAGE entry's useful decrement, which the fewer updates left to a mutant), and `reset_sweep` and `restart_queued` timed for the decision on the tables that take part. The bench keeps 12 runs, all passing.
+- Review rows R19 and R20 of the update rule, from the requirements and the specification alone.
+- Documents: the redirect latency's condition wherever the latency is reported, s1 at 64 entries waiting until commits leave 62, the backend naming only entries accepted two or more cycles before, and the interface's gaps on branch codes 6 and 7, the ITTAGE provider, the bias of a way at `o`, the uBTB update, the allocation pointers and the cycle in which the error flag rises.
+- Run L rebuilt the frozen level on the new RTL from an empty build folder, with setup, hold, DRC, LVS, routing and IR met. Its views, layout picture and record row are committed.
+
+Open:
+- The frozen level misses the signal slew limit on one scan-enable net and the clock slew limit on one leaf of a gated clock (`signoff/pending`, [runs/20-update-rule.rst](runs/20-update-rule.rst)). The route's repair splits slow nets only before its reroute; a scripted repair on the routed database that splits them again and moves or splits the leaf's buffer has not been written.
+- The kit-update ECO has not been run on run L's database. Its committed views (`views/eyre_bpu_eco`) and its record row are release 1.0.1's, so its sign-off would also fail the rebuilt check until it runs.
+- The update decision still makes updates that change nothing where a counter is at its limit or the rows have changed since the prediction; none occurred in the workload's window.
+- Review row R20: a correctly predicted block leaves an aliased BTB way valid, since no update is wanted for it.
+- `test=reset` with seeds other than the bench's 6 can wait for a table read that the new rule no longer makes (seed 23 reaches the watchdog in reset trial 7).
+- The reroutes after a repair still visit the whole block in their first two passes ([runs/18-eco-reroute.rst](runs/18-eco-reroute.rst)).
+- The stage stamps do not see flow variables given on make's command line (for example `ABC_AREA=1`), so a build folder used for such a trial must be emptied before a normal run.
+- Every `make signoff` repeats the GDS merge of the finish, which writes the GDS with a new date, so the frozen level's views are written again.
+- The SDC that the ECO's repair writes lists the macro derates in an order that changes from run to run, and the rebuilt check compares the SDC views line for line.
+- From an empty build folder the frozen flow takes about 2 h 40 min on this machine (run L), and the ECO about 2 h 40 min more (run J).
 
 ## Release 1.0.1
 
-Release 1.0.1 is commit c01c6ea, with the frozen database and the ECO database that `make signoff` builds from it.
-The small views of both levels (LEF, Liberty at SS, TT and FF, SDC by mode) are committed in [views/](views), and `make views` and `make views-eco` write them with the GDS, SPEF and netlist.
-
-Since release 1.0:
-- `make check-targets` judges the placed cells against the specification's corrected estimate of each level and prints the requirements' 50,000 beside it, and reports starting utilization as the specification defines it. The pending list is empty, and `make signoff` exits 0.
-- The flow's final report reads the extraction for each corner, so its hold at FF agrees with sign-off (ECO: +4.57 ps, where release 1.0's report read -0.74 ps).
-- The ECO's reroutes take the nets whose kept wire the router would cut on their own pin at a tile edge, the cause of the stop on DRT-1231 in runs I and J. Two runs of `make eco-fix` on the same database counted the same markers in every pass and wrote the same database byte for byte (run K, [runs/18-eco-reroute.rst](runs/18-eco-reroute.rst)). The ECO's timing moved by this change (setup at SS +15.3 to +12.9 ps), and its record row was written again.
-- The small hand-off views are committed and checked by the sign-off's rebuilt check at both levels; the ECO's layout picture with its changes marked is [runs/layout_eco.png](runs/layout_eco.png).
-- `signoff run --release` passes at both levels.
-- The ECO's step stamps name the scripts that each step reads.
-
-Closed:
-- Both levels give SIGNOFF PASS in one `make signoff`, with every own check passing, and both `--release` runs pass.
-- The kit-update ECO leaves no banned instance, keeps the outline, pins, macros and power grid, and meets setup, hold, slew and capacitance under the updated rules.
-- Specification, interface, review table (R1 to R18), reference model and the self-checking testbench (12 runs; resets of 1 to 8 cycles in mid-traffic with accesses in cycles 0 to 2 after each). The testbench and the reference model are locked from this release on.
-- RTL frozen at commit 4817f82. The FTQ entries stand as rows of bit columns in the west strip (`flow/ftq_place.tcl`).
-- Flow stages and the scripted steps rerun when the content of their inputs changes (`scripts/flow_stamps.py`, `scripts/step_stamps.py`, tested in CI with planted faults), so a `make signoff` ended by a stop resumes where it was.
-- Own checks: four-state simulation, scan shift simulation on the final netlists, floorplan and scan targets, placement checks, the targets that `signoff` does not measure (seen failing on a six-cycle redirect and on the uncorrected 50,000), the kit update's generated files, the frozen grid and macros, the router's marker map and the routing map.
-
-Open:
-- The reroutes after a repair still visit the whole block in their first two passes (about 27 of the 43 minutes of run K's ECO reroute). The router has no mode that works on a region or on the changed nets alone ([runs/18-eco-reroute.rst](runs/18-eco-reroute.rst)). `flow/route_repair.tcl` of the frozen level is unchanged, so that its database stays the released one.
-- The stage stamps do not see flow variables given on make's command line (for example `ABC_AREA=1`), so a build folder used for such a trial must be emptied before a normal run.
-- Every `make signoff` repeats the GDS merge of the finish, which writes the GDS with a new date, so the frozen level's views are written again (they came out equal to the committed ones in run K).
-- The SDC that the ECO's repair writes lists the macro derates in an order that changes from run to run (run K's two runs of the step). The committed SDC views are written by their own script and came out the same in two writes, but the rebuilt check compares them line for line.
-- The frozen level's row of `runs/signoff.csv` still holds run D's figures (setup +5.7 ps at SS, hold -11.6 ps at FF). The record check passes against it within 2% of the period, and no run since has written it again.
-- The layout picture of the frozen level is run G's; runs J and K rebuilt the same database.
-- From an empty build folder `make signoff` takes about 5 hours on this machine (run J: flow 2 h, ECO 2 h 40 min, sign-off runs about 40 min).
+Release 1.0.1 is commit c01c6ea, tagged v1.0.1.
+Its `make signoff` (run K, [runs/19-release.rst](runs/19-release.rst)) exited 0 with `SIGNOFF PASS eyre_bpu: 31 passed; not applicable: frozen, antenna, levels` and `SIGNOFF PASS eyre_bpu_eco: 32 passed; not applicable: antenna, levels`, every own check passing, and both `--release` runs passing.
+Its training made an update for every mispredicted block or weak counter, including updates that changed no entry, and its throughput goal deducted all of them.
 
 ## Tools
 
@@ -140,7 +141,7 @@ The scripted steps outside the flow's stages (`make views`, `make eco-edit`, `ma
 |---|---|
 | `rtl/` | SystemVerilog of the design, one module per file |
 | `macros/` | simulation models of the three SRAM macros |
-| `model/`, `tb/` | reference model and testbench, both locked |
+| `model/`, `tb/` | reference model and testbench (the scoreboard is locked) |
 | `constraints/` | SDC by mode |
 | `flow/` | flow configuration and hook scripts |
 | `eco/` | the kit update and the ECO stage with its own checks |
