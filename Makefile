@@ -299,6 +299,49 @@ signoff-status:
 		echo "$$(basename $$file): exit $$(cat $$file)"; [ "$$(cat $$file)" = 0 ] || failed=1; \
 	done; exit $$failed
 
+# REPAIR OF THE FROZEN ROUTE
+# A second repair on the routed frozen database, on its own extraction: clock leaves over the clock slew
+# limit get their driver moved to their sinks, nets over the slew limit are split, and what changed is
+# rerouted (flow/route_fix.tcl). It writes the flow variant route_fix, from which the final report and
+# the GDS are written as for the ECO. It is not part of make signoff.
+FIX_DIR = build/fix
+FIX_FINAL = $(FIX_DIR)/flow/results/asap7/eyre_bpu/route_fix
+FIX_SETTINGS = FIX_ROUNDS=2 FIX_CLOCK_SLEW=58 FIX_SLEW_MARGIN=15 FIX_CAP_MARGIN=10 FIX_SETUP_MARGIN=5 \
+	FIX_HOLD_MARGIN=5
+FIX_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(abspath $(FIX_DIR)/flow) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=route_fix \
+	DONT_USE_CELLS='DFFHQx4_ASAP7_75t_* HB*_ASAP7_75t_*'
+
+FIX_SCRIPTS = flow/route_fix.tcl eco/eco_util.tcl eco/tile_edge_pins.py flow/split_nets.tcl flow/vt_swap.tcl \
+	flow/extract_route.tcl flow/config.mk
+FIX_OUT = $(FIX_FINAL)/6_1_fill.odb $(FIX_FINAL)/6_1_fill.sdc
+FIX_VALUES = --value "openroad=$(OPENROAD_VERSION)" --value "threads=$(ROUTE_THREADS)" --value "settings=$(FIX_SETTINGS)"
+FIX_STAMP = --stamp $(FIX_DIR)/fix.stamp $(FIX_VALUES) \
+	$(call step-inputs,$(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc $(FIX_SCRIPTS)) $(call step-outputs,$(FIX_OUT))
+FIX_FINAL_OUT = $(addprefix $(FIX_FINAL)/,6_final.odb 6_final.gds 6_final.spef 6_final.sdc 6_final.def)
+FIX_FINAL_STAMP = --stamp $(FIX_DIR)/final.stamp $(FIX_VALUES) \
+	$(call step-inputs,$(FIX_OUT) flow/final_report.tcl flow/final_report_corners.tcl flow/config.mk) \
+	$(call step-outputs,$(FIX_FINAL_OUT))
+
+.PHONY: route-fix route-fix-run route-fix-final route-fix-final-run
+route-fix:
+	$(call STEP,route-fix,$(FIX_STAMP),$(MAKE) --no-print-directory route-fix-run)
+
+route-fix-run:
+	mkdir -p $(FIX_FINAL)
+	$(FIX_SETTINGS) ECO_DIR=$(abspath $(FIX_DIR)) EYRE_ECO_DIR=$(abspath eco) \
+		FIX_ROUTED_ODB=$(abspath $(FLOW_RESULTS))/6_1_fill.odb FIX_ROUTED_SDC=$(abspath $(FLOW_RESULTS))/6_1_fill.sdc \
+		$(FIX_ORFS) CORNERS="slow typical fast" run RUN_SCRIPT=$(abspath flow/route_fix.tcl) RUN_LOG_NAME_STEM=route_fix
+
+# The GDS is merged from the report's DEF, so the two run one after the other.
+route-fix-final:
+	$(call STEP,route-fix-final,$(FIX_FINAL_STAMP),$(MAKE) --no-print-directory route-fix-final-run)
+
+route-fix-final-run:
+	$(FIX_ORFS) do-6_report
+	$(FIX_ORFS) do-gds
+	cp $(FIX_FINAL)/6_1_fill.sdc $(FIX_FINAL)/6_final.sdc
+
 # KIT UPDATE
 # Banned cells from the flow's Liberty files, and the layer RC and extraction rules with 10% more
 # capacitance on M1 to M7, all written into the build folder from the installed kit.

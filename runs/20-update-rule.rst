@@ -91,8 +91,26 @@ Both misses are one net each, read on the final database:
 * Every signal pin over 320 ps is a scan-enable pin on ``net18705``, 77 loads in the FTQ's entries and pending register behind ``wire18706``, a BUFx8 (SLVT) that the repair on the extracted route inserted at one corner of its loads (x 55.6 to 72.9 um, y 69.7 to 79.4 um, the buffer at 72.9, 69.7). The route's repair splits nets over the limit only before its reroute, and this net came out of the reroute over the limit, so nothing split it (``Split nets: 0 nets over the slew limit``).
 * Every clock pin over 60 ps at TT is a sink of ``clkbuf_4_2_0_u_train.u_update_state.gated_clk``, a BUFx12f leaf of the update state's gated clock with 17 sinks spread over 48 um north to south (y 45.6 to 93.2 um), with the buffer at the north end.
 
-Both want a scripted repair on the routed database: the split of nets over the limit once more after the reroute, and the leaf's buffer moved to its sinks or the leaf split in two, each followed by a reroute of what it touched.
-Neither has run yet, and both stand in ``signoff/pending``.
+Both want a scripted repair on the routed database, followed by a reroute of what it touched.
+
+A first attempt
+---------------
+
+``make route-fix`` (``flow/route_fix.tcl``, not part of ``make signoff``) starts from the routed database of run L, extracts it and, in each round, moves the driver of every clock net with a pin over 58 ps at TT to the centre of its sinks, splits every net over the signal slew limit, repairs, and reroutes what changed with the ECO's route procedure.
+Its extraction repeated the sign-off's figures exactly (setup +7.3 ps at SS, hold +0.7 ps at FF, 25 slew violations).
+It moved 7 clock drivers, among them the update state's leaf buffer from (92.4, 93.2) to (86.2, 55.2) um, split ``net18705`` into four groups, and rerouted in 42 minutes (45 nets taken at tile edges; 2,517, 991, 861, 18, 2, 2 and 0 markers):
+
+.. code-block:: text
+
+   ECO TIMING after fix round 1: extracted
+   ECO TIMING slow  setup WNS    -41.2 TNS     -525.0  hold WNS     7.4 TNS      0.0
+   ECO TIMING fast  setup WNS    323.4 TNS        0.0  hold WNS    -7.0 TNS    -77.8
+   ECO TIMING slew violations 0, capacitance violations 0
+
+The split cleared the signal slew, but the clock moves made the clock worse.
+At TT the sinks of the moved leaf now see 26.5 ps, while the moved buffers' own inputs, now at the end of longer wires, see up to 107 ps, and several macro clock pins went over 100 ps; the changed arrivals cost 41 ps of setup and 7 ps of hold.
+The second round was stopped before it started its reroute, so no database of this step is in use, and the pending rows stand.
+A driver moved towards its sinks lengthens its own input net, so the clock leaf wants either a tree built with a smaller cluster diameter for that gate's sinks, or a second buffer beside the first that takes the far sinks, with the split of slow signal nets kept as it is.
 
 .. list-table:: Frozen level, run J (release 1.0 RTL) against run L
    :header-rows: 1
@@ -131,4 +149,4 @@ Neither has run yet, and both stand in ``signoff/pending``.
      - pass
      - pass
 
-Not run on run L: the kit-update ECO and its sign-off, which start from this database.
+Not run on run L: the kit-update ECO and its sign-off, which start from the frozen level's final database.

@@ -72,7 +72,7 @@ Closed:
 - Run L rebuilt the frozen level on the new RTL from an empty build folder, with setup, hold, DRC, LVS, routing and IR met. Its views, layout picture and record row are committed.
 
 Open:
-- The frozen level misses the signal slew limit on one scan-enable net and the clock slew limit on one leaf of a gated clock (`signoff/pending`, [runs/20-update-rule.rst](runs/20-update-rule.rst)). The route's repair splits slow nets only before its reroute; a scripted repair on the routed database that splits them again and moves or splits the leaf's buffer has not been written.
+- The frozen level misses the signal slew limit on one scan-enable net and the clock slew limit on one leaf of a gated clock (`signoff/pending`, [runs/20-update-rule.rst](runs/20-update-rule.rst)). The route's repair splits slow nets only before its reroute. A first scripted repair on the routed database (`make route-fix`, not part of `make signoff`) split the slow net and cleared the signal slew, but the clock drivers that it moved to their sinks lengthened their own input nets and left setup at -41 ps and clock pins over 100 ps, so it was stopped and its database is not used.
 - The kit-update ECO has not been run on run L's database. Its committed views (`views/eyre_bpu_eco`) and its record row are release 1.0.1's, so its sign-off would also fail the rebuilt check until it runs.
 - The update decision still makes updates that change nothing where a counter is at its limit or the rows have changed since the prediction; none occurred in the workload's window.
 - Review row R20: a correctly predicted block leaves an aliased BTB way valid, since no update is wanted for it.
@@ -114,6 +114,7 @@ It prints `N passed, N failed`.
 | `make check-floorplan`, `make check-fourstate`, `make check-targets`, `make check-stamps` | own checks (`make check-targets-bad` shows the targets failing on two bad inputs) |
 | `make flow-STAGE` | any stage of OpenROAD-flow-scripts, for example `make flow-cts` |
 | `make route` | the global and detailed route, with repair on the extracted route, the split of nets still over the slew limit, the reroute of what it touched and threshold swaps, at 15 threads |
+| `make route-fix`, `make route-fix-final` | a repair of the routed frozen database on its own extraction, with a reroute, into the flow variant `route_fix`, and its final report and GDS (a first attempt, not part of `make signoff`) |
 | `make route-vt-eco` | the threshold swaps alone on a routed database, into `5_2_route_vt.odb` |
 | `make views`, `make views-eco` | hand-off views of the frozen and the ECO database into `build/views` and `build/eco/views` |
 | `make views-commit` | the small views of both builds into `views/`, for a release |
