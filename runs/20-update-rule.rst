@@ -108,9 +108,10 @@ It moved 7 clock drivers, among them the update state's leaf buffer from (92.4, 
    ECO TIMING slew violations 0, capacitance violations 0
 
 The split cleared the signal slew, but the clock moves made the clock worse.
-At TT the sinks of the moved leaf now see 26.5 ps, while the moved buffers' own inputs, now at the end of longer wires, see up to 107 ps, and several macro clock pins went over 100 ps; the changed arrivals cost 41 ps of setup and 7 ps of hold.
-The second round was stopped before it started its reroute, so no database of this step is in use, and the pending rows stand.
-A driver moved towards its sinks lengthens its own input net, so the clock leaf wants either a tree built with a smaller cluster diameter for that gate's sinks, or a second buffer beside the first that takes the far sinks, with the split of slow signal nets kept as it is.
+At TT the sinks of the moved leaf now see 26.5 ps, but the moved leaf buffer's own input sees 99 ps, the inputs of the pending register's leaf buffers up to 107 ps and several TAGE macro clock pins up to 109 ps, and the changed arrivals cost 41 ps of setup and 7 ps of hold.
+Why the pending register's and the macros' pins rose was not analysed.
+The second round was stopped before its reroute, so no database of this step is in use, and the pending rows stand.
+A driver moved towards its sinks lengthens its own input net, so the next attempt leaves the drivers in place: the clock leaf wants a tree built with a smaller cluster diameter for that gate's sinks, or a second buffer beside the first that takes the far sinks, and the split of slow signal nets stays as it is.
 
 .. list-table:: Frozen level, run J (release 1.0 RTL) against run L
    :header-rows: 1
