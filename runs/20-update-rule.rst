@@ -96,7 +96,7 @@ Both want a scripted repair on the routed database, followed by a reroute of wha
 A first attempt
 ---------------
 
-``make route-fix`` (``flow/route_fix.tcl``, not part of ``make signoff``) starts from the routed database of run L, extracts it and, in each round, moves the driver of every clock net with a pin over 58 ps at TT to the centre of its sinks, splits every net over the signal slew limit, repairs, and reroutes what changed with the ECO's route procedure.
+``make route-fix`` (``flow/route_fix.tcl``, not part of ``make signoff``) starts from the routed database of run L, extracts it and, in each round, moves the driver of every clock net with a pin over 58 ps at TT, whose driver is a buffer and which feeds no macro, to the centre of its sinks, splits every net over the signal slew limit, repairs, and reroutes what changed with the ECO's route procedure.
 Its extraction repeated the sign-off's figures exactly (setup +7.3 ps at SS, hold +0.7 ps at FF, 25 slew violations).
 It moved 7 clock drivers, among them the update state's leaf buffer from (92.4, 93.2) to (86.2, 55.2) um, split ``net18705`` into four groups, and rerouted in 42 minutes (45 nets taken at tile edges; 2,517, 991, 861, 18, 2, 2 and 0 markers):
 

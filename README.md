@@ -72,7 +72,7 @@ Closed:
 - Run L rebuilt the frozen level on the new RTL from an empty build folder, with setup, hold, DRC, LVS, routing and IR met. Its views, layout picture and record row are committed.
 
 Open:
-- The frozen level misses the signal slew limit on one scan-enable net and the clock slew limit on one leaf of a gated clock (`signoff/pending`, [runs/20-update-rule.rst](runs/20-update-rule.rst)). The route's repair splits slow nets only before its reroute. A first scripted repair on the routed database (`make route-fix`, not part of `make signoff`) split the slow net and cleared the signal slew, but the clock drivers that it moved to their sinks lengthened their own input nets and left setup at -41 ps and clock pins over 100 ps, so it was stopped and its database is not used.
+- The frozen level misses the signal slew limit on one scan-enable net and the clock slew limit on one leaf of a gated clock (`signoff/pending`, [runs/20-update-rule.rst](runs/20-update-rule.rst)). The route's repair splits slow nets only before its reroute. A first scripted repair on the routed database (`make route-fix`, not part of `make signoff`) split the slow net and cleared the signal slew, but the seven clock drivers that it moved to their sinks left setup at -41 ps and clock pins over 100 ps, so it was stopped and its database is not used.
 - The kit-update ECO has not been run on run L's database. Its committed views (`views/eyre_bpu_eco`) and its record row are release 1.0.1's, so its sign-off would also fail the rebuilt check until it runs.
 - The update decision still makes updates that change nothing where a counter is at its limit or the rows have changed since the prediction; none occurred in the workload's window.
 - Review row R20: a correctly predicted block leaves an aliased BTB way valid, since no update is wanted for it.
@@ -81,7 +81,7 @@ Open:
 - The stage stamps do not see flow variables given on make's command line (for example `ABC_AREA=1`), so a build folder used for such a trial must be emptied before a normal run.
 - Every `make signoff` repeats the GDS merge of the finish, which writes the GDS with a new date, so the frozen level's views are written again.
 - The SDC that the ECO's repair writes lists the macro derates in an order that changes from run to run, and the rebuilt check compares the SDC views line for line.
-- From an empty build folder the frozen flow takes about 2 h 40 min on this machine (run L), and the ECO about 2 h 40 min more (run J).
+- From an empty build folder the frozen flow takes about 2 h 35 min on this machine (run L), and the ECO about 2 h 40 min more (run J).
 
 ## Release 1.0.1
 
