@@ -1,11 +1,11 @@
 # REPAIR OF THE FROZEN ROUTE ON ITS OWN EXTRACTION
 # The route stage splits nets over the slew limit before its reroute only, and in run L one scan-enable
 # net of 77 loads behind a repeater that the repair had placed at a corner of its loads came out of the
-# reroute at up to 333 ps. A clock leaf of the update state's gated clock, with its buffer at one end of
-# sinks spread over 48 um, came out at 68.7 ps at TT against the 60 ps limit. This step starts from the
-# routed database, extracts it, moves every clock leaf driver whose sinks are over the clock slew limit
-# to the centre of its sinks, splits every net over the signal slew limit, repairs, reroutes what it
-# touched and extracts again. It writes 6_1_fill.odb of its own flow variant.
+# reroute at up to 333 ps. A leaf of the update state's gated clock, whose buffer stood 45 um from
+# thirteen of its sinks, came out at 68.7 ps at TT against the 60 ps limit. This step starts from the
+# routed database, extracts it, gives each clock leaf over the limit a second buffer at its far sinks,
+# splits every net over the signal slew limit, repairs, reroutes what it touched and extracts again
+# (flow/split_nets.tcl has both splits). It writes 6_1_fill.odb of its own flow variant.
 source $::env(EYRE_ECO_DIR)/eco_util.tcl
 source $::env(EYRE_FLOW_DIR)/split_nets.tcl
 
@@ -23,68 +23,9 @@ extract $rules $::env(ECO_DIR)/fix_0.spef
 report_state "routed: extracted"
 step_done extraction
 
-# CLOCK LEAVES OVER THE LIMIT
-# The limit is set on the whole clock domain for this query only, at the typical corner where sign-off
-# judges clock slew, and only the pins on clock nets are kept; -clock_path alone flagged none of them.
-# It is lifted again so that repair and the slew count see the Liberty limits alone.
-proc slow_clock_leaves {limit} {
-  set_max_transition $limit [all_clocks]
-  set report [sta::redirect_string_begin]
-  report_check_types -max_slew -violators -corner typical
-  set report [sta::redirect_string_end]
-  set_max_transition 1000 [all_clocks]
-  set leaves [dict create]
-  foreach line [split $report "\n"] {
-    if {[llength $line] < 4 || [lindex $line end] ne "(VIOLATED)"} continue
-    set pins [get_pins -quiet [lindex $line 0]]
-    if {[llength $pins] == 0} continue
-    set net [sta::sta_to_db_net [get_nets -of_objects $pins]]
-    if {[$net getSigType] ne "CLOCK"} continue
-    # A macro's clock buffer stays beside its pin, and a clock gate stays where the tree put it.
-    set movable 1
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$master isBlock] || ([$iterm isOutputSignal] && ![string match BUF* [$master getName]])} {
-        set movable 0
-      }
-    }
-    if {$movable} {
-      dict set leaves [$net getName] $net
-    }
-  }
-  return $leaves
-}
-
-proc move_leaf_drivers {leaves} {
-  set moved 0
-  dict for {name net} $leaves {
-    set driver ""
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal]} {
-        set driver $inst
-        continue
-      }
-      set box [$inst getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    if {$driver eq "" || [llength $xs] == 0} continue
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    puts "CLOCK LEAF $name: [llength $xs] sinks, [$driver getName] from [$driver getLocation] to $x $y"
-    $driver setLocation $x $y
-    incr moved
-  }
-  utl::info FLW 943 "Clock leaves over the slew limit: $moved drivers moved to their sinks."
-  return $moved
-}
-
 proc clean {} {
   return [expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && [sta::max_slew_violation_count] == 0 &&
-    [sta::max_capacitance_violation_count] == 0 && [dict size [slow_clock_leaves $::env(FIX_CLOCK_SLEW)]] == 0}]
+    [sta::max_capacitance_violation_count] == 0 && [dict size [slow_clock_nets $::env(FIX_CLOCK_SLEW) typical]] == 0}]
 }
 
 for {set round 1} {$round <= $::env(FIX_ROUNDS) && ![clean]} {incr round} {
@@ -95,7 +36,7 @@ for {set round 1} {$round <= $::env(FIX_ROUNDS) && ![clean]} {incr round} {
   }
   set reference [snapshot $block]
   global_route -start_incremental
-  move_leaf_drivers [slow_clock_leaves $::env(FIX_CLOCK_SLEW)]
+  split_slow_clock_leaves $::env(FIX_CLOCK_SLEW) typical $::env(FIX_CLOCK_RADIUS)
   # The split comes before any other repair, while every net over the limit keeps its extracted parasitics.
   split_slow_nets $::env(EYRE_SPLIT_GROUP) $::env(EYRE_SPLIT_BUFFER)
   repair_design -slew_margin $::env(FIX_SLEW_MARGIN) -cap_margin $::env(FIX_CAP_MARGIN) -verbose
@@ -119,7 +60,7 @@ if {![clean]} {
 source $::env(EYRE_FLOW_DIR)/vt_swap.tcl
 vt_swap_repair $::env(EYRE_VT_SETUP_MARGIN) $::env(EYRE_VT_ROUNDS)
 report_state "after threshold swaps: extracted"
-puts "ROUTE FIX clock leaves over the limit [dict size [slow_clock_leaves $::env(FIX_CLOCK_SLEW)]]"
+puts "ROUTE FIX clock leaves over the limit: [slow_clock_nets $::env(FIX_CLOCK_SLEW) typical]"
 step_done threshold_swaps
 
 puts "ROUTE FIX nets rerouted [dict size $rerouted]"
