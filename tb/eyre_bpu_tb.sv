@@ -252,7 +252,8 @@ module eyre_bpu_tb;
              count_restart_commit, count_redirect_override_commit, count_override_suppressed,
              cover_phase[0], cover_phase[1], cover_phase[2], cover_phase[3], count_override_squash,
              count_override_withdraw, cover_stack_loss, credits_min, credits_max);
-    $display("COVER resets=%0d live_in_cycle_a=%0d data_in_cycle_a+1=%0d", resets_seen, resets_live, resets_data_late);
+    $display("COVER resets=%0d live_in_cycle_a=%0d data_in_cycle_a+1=%0d forced_reads=%0d", resets_seen, resets_live,
+             resets_data_late, reset_forced_reads);
     $display("COVER restart_kept=%0d restart_outside=%0d accept_override=%0d/%0d/%0d stale_squashed=%0d full_after_redirect=%0d",
              cover_restart_kept, cover_restart_outside, cover_accept_override, cover_resent, cover_resend_flushed,
              cover_stale_squashed, cover_full_after_redirect);
@@ -410,6 +411,7 @@ module eyre_bpu_tb;
   int           cover_back_to_back = 0;
   int           cover_phase [4];          // decide, read, write, waiting
   int           cover_stack_loss = 0;
+  int           reset_forced_reads = 0;
   int           queue_max = 0;
   addr_t        stack_block = '0;
   addr_t        stack_wrong = '0;
@@ -1544,6 +1546,62 @@ module eyre_bpu_tb;
     cycles(1000);
   endtask
 
+  // TRAINING TIMING
+  localparam int SWEEP_LAST = 256;    // last cycle of the sweep after reset
+  localparam int TRAIN_DECIDE = 3;    // cycles from a commit's send to its decision in stage B
+
+  // RESET TRIAL EVENTS
+  localparam int EVENT_LIMIT = 1000;       // cycles for any event but a table read
+  localparam int READ_PATIENCE = 300;      // cycles for a table read before one is forced
+  localparam int FORCED_READ_LIMIT = 100;  // cycles from the forced misprediction to its read
+
+  function automatic bit reset_event(int kind);
+    case (kind)
+      0: return be_redirect_valid;
+      1: return train_read_now;
+      2: return be_resolve_valid;
+      3: return dut_ifu_valid && ifu_ready;
+      4: return dut_ifu_squash_valid;
+      default: return queue_count >= 2;
+    endcase
+  endfunction
+
+  function automatic string reset_event_name(int kind);
+    case (kind)
+      0: return "redirect";
+      1: return "table read";
+      2: return "resolve packet";
+      3: return "accepted target";
+      4: return "squash";
+      default: return "second queued packet";
+    endcase
+  endfunction
+
+  task automatic await_reset_event(int kind, int limit, output bit seen);
+    int waited = 0;
+    while (!reset_event(kind) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    seen = reset_event(kind);
+  endtask
+
+  // A misprediction names a block accepted two or more cycles before.
+  function automatic bit settled_block_held();
+    foreach (held[i])
+      if (!held[i].executed && !held[i].forced && live(held[i]) && held[i].accept_cycle + 2 <= cyc) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A learned loop wants no update, so the read may never come. The forced jump differs from the
+  // entry's next and the BTB takes part after the sweep, so its commit must read the tables.
+  task automatic force_table_read(output bit seen);
+    while (since_reset <= SWEEP_LAST || !settled_block_held()) @(posedge clk);
+    redirect(MISPREDICT);
+    reset_forced_reads++;
+    await_reset_event(1, FORCED_READ_LIMIT, seen);
+  endtask
+
   task automatic test_reset();
     program_model p = random_program(47'h0000_0246_0000, 6, 10, 0, 3);
     int           lengths [3] = '{1, 2, 3};
@@ -1562,6 +1620,7 @@ module eyre_bpu_tb;
       int    kind = (i / 2) % 2 ? FLUSH : RESTART;
       addr_t target = p.any_region();
       string what;
+      bit    seen;
       if (i % 3 == 2) length = $urandom_range(3, 8);
       what = $sformatf("reset %0d of %0d cycles", i, length);
       cycles($urandom_range(40, 250));
@@ -1574,14 +1633,14 @@ module eyre_bpu_tb;
         if (!dut_ifu_target[127]) miss($sformatf("%s: error flag not set before it", what));
       end
 
-      case (i % 6)
-        0: while (!be_redirect_valid) @(posedge clk);
-        1: while (!train_read_now) @(posedge clk);
-        2: while (!be_resolve_valid) @(posedge clk);
-        3: while (!(dut_ifu_valid && ifu_ready)) @(posedge clk);
-        4: while (!dut_ifu_squash_valid) @(posedge clk);
-        default: while (queue_count < 2) @(posedge clk);
-      endcase
+      await_reset_event(i % 6, (i % 6 == 1) ? READ_PATIENCE : EVENT_LIMIT, seen);
+      if (!seen && i % 6 == 1) begin
+        force_table_read(seen);
+        if (!seen)
+          miss($sformatf("%s: no table read within %0d cycles of a forced misprediction", what, FORCED_READ_LIMIT));
+      end else if (!seen) begin
+        miss($sformatf("%s: no %s within %0d cycles", what, reset_event_name(i % 6), EVENT_LIMIT));
+      end
       cycles($urandom_range(0, 2));
 
       // Half of the resets see packets while rst_n is low, and half keep the backend
@@ -1691,9 +1750,6 @@ module eyre_bpu_tb;
   // Tables take part from the cycle after their sweep after reset. A commit decided in the sweep
   // makes no update, as no table taking part could change; one decided in the first cycle after
   // it reads the tables in the next cycle and writes the BTB.
-  localparam int SWEEP_LAST = 256;    // last cycle of the sweep after reset
-  localparam int TRAIN_DECIDE = 3;    // cycles from a commit's send to its decision in stage B
-
   task automatic test_reset_sweep();
     addr_t        x = 47'h0000_0599_0000;
     program_model p = new();
