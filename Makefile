@@ -103,7 +103,7 @@ trial-cts:
 
 # LAYOUT PICTURE
 # Instance boxes by class, from the newest database of the flow unless PICTURE_ODB names one.
-PICTURE_ODB ?= $(lastword $(wildcard $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/6_final.odb))
+PICTURE_ODB ?= $(lastword $(wildcard $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/6_final.odb $(FIX_FINAL)/6_final.odb))
 PICTURE ?= runs/layout.png
 
 PICTURE_REFERENCE ?=
@@ -126,7 +126,7 @@ SIGNOFF_OUT ?= build/signoff/eyre_bpu
 .PHONY: maps
 maps:
 	mkdir -p build/maps
-	python3 scripts/routing_map.py $(FLOW_RESULTS)/6_final.def build/maps/routing.csv 5
+	python3 scripts/routing_map.py $(FROZEN_RESULTS)/6_final.def build/maps/routing.csv 5
 	python3 scripts/heatmap.py build/maps/routing.csv x y worst runs/routing_map.png 440 high 5
 	python3 scripts/heatmap.py $(SIGNOFF_OUT)/ir/VDD.voltage.csv "X location" "Y location" Voltage runs/ir_vdd.png 440 low 2
 	python3 scripts/heatmap.py $(SIGNOFF_OUT)/ir/VSS.voltage.csv "X location" "Y location" Voltage runs/ir_vss.png 440 high 2
@@ -169,7 +169,9 @@ ci:
 flow-%:
 	$(call FLOW_STAGES,$*)
 
-FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+# The frozen level's final database is the one that the repair of the route writes.
+FROZEN_RESULTS = $(FIX_FINAL)
+FINAL_ODB = $(FROZEN_RESULTS)/6_final.odb
 
 # ROUTE AND REPAIR ON THE EXTRACTED ROUTE
 # The router's database is kept as 5_2_route_drt.odb; the repair on the extracted route and the
@@ -217,7 +219,7 @@ VIEW_LEVEL = eyre_bpu
 VIEW_FILES = eyre_bpu.gds eyre_bpu.spef eyre_bpu_slow.lib eyre_bpu_typical.lib eyre_bpu_fast.lib eyre_bpu.lef \
 	eyre_bpu.v eyre_bpu_func.sdc eyre_bpu_shift.sdc
 VIEW_STAMP = --stamp $(VIEW_DIR)/views.stamp \
-	$(call step-inputs,$(FINAL_ODB) $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/6_final.gds flow/write_views.tcl \
+	$(call step-inputs,$(FINAL_ODB) $(FROZEN_RESULTS)/6_final.spef $(FROZEN_RESULTS)/6_final.gds flow/write_views.tcl \
 		flow/config.mk $(wildcard constraints/*.sdc)) \
 	--value "openroad=$(OPENROAD_VERSION)" $(call step-outputs,$(addprefix $(VIEW_DIR)/,$(VIEW_FILES)))
 
@@ -228,10 +230,10 @@ views:
 	ls -l $(VIEW_DIR)
 
 views-write:
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEW_DIR)/eyre_bpu.gds
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEW_DIR)/eyre_bpu.spef
+	cp $(FROZEN_RESULTS)/6_final.gds $(VIEW_DIR)/eyre_bpu.gds
+	cp $(FROZEN_RESULTS)/6_final.spef $(VIEW_DIR)/eyre_bpu.spef
 	for corner in slow typical fast; do \
-		VIEW_LEVEL=$(VIEW_LEVEL) VIEW_DB=$(abspath $(FINAL_ODB)) VIEW_SPEF=$(abspath $(FLOW_RESULTS))/6_final.spef VIEW_DIR=$(abspath $(VIEW_DIR)) \
+		VIEW_LEVEL=$(VIEW_LEVEL) VIEW_DB=$(abspath $(FINAL_ODB)) VIEW_SPEF=$(abspath $(FROZEN_RESULTS))/6_final.spef VIEW_DIR=$(abspath $(VIEW_DIR)) \
 			$(ORFS) run CORNERS=$$corner RUN_SCRIPT=$(abspath flow/write_views.tcl) RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 
@@ -247,8 +249,10 @@ views-commit:
 	cp $(addprefix $(ECO_DIR)/views/,$(COMMITTED_VIEWS)) views/eyre_bpu_eco/
 
 # FULL SIGN-OFF
-# From a clean checkout: placement, the clock tree, routing with its repair and GDS; then the kit-update
-# ECO's edit and route on the final database, alone, since its router takes every core and up to 32 GB.
+# From a clean checkout: placement, the clock tree, routing with its repair and GDS, and the repair of
+# the routed database on its own extraction, which gives the frozen level's final database; then the
+# kit-update ECO's edit and route on that database, alone, since its router takes every core and up to
+# 32 GB.
 # The frozen level's views, sign-off run and own checks then run beside the ECO's final report and
 # views, and the ECO's sign-off follows. Every verdict is kept in build/status and the target fails at
 # the end if any of them did. Each stage and step keeps a content stamp, so that a make signoff ended
@@ -265,6 +269,7 @@ signoff:
 	$(MAKE) place
 	$(MAKE) route
 	$(call FLOW_STAGES,finish)
+	$(MAKE) route-fix route-fix-final
 	$(MAKE) eco-edit eco-route eco-fix; echo $$? > $(STATUS_DIR)/eco_route
 	$(MAKE) -j2 --no-print-directory signoff-frozen eco-finish-status
 	$(MAKE) eco-signoff
@@ -303,7 +308,7 @@ signoff-status:
 # A second repair on the routed frozen database, on its own extraction: clock leaves over the clock slew
 # limit get a second buffer at their sinks beyond FIX_CLOCK_RADIUS um, nets over the slew limit are
 # split, and what changed is rerouted (flow/route_fix.tcl). It writes the flow variant route_fix, from
-# which the final report and the GDS are written as for the ECO. It is not part of make signoff.
+# which the final report and the GDS are written as for the ECO. Its final database is the frozen level's.
 FIX_DIR = build/fix
 FIX_FINAL = $(FIX_DIR)/flow/results/asap7/eyre_bpu/route_fix
 FIX_SETTINGS = FIX_ROUNDS=2 FIX_CLOCK_SLEW=58 FIX_CLOCK_RADIUS=30 FIX_SLEW_MARGIN=15 FIX_CAP_MARGIN=10 FIX_SETUP_MARGIN=5 \
@@ -381,8 +386,8 @@ check-kit-update-bad:
 # On a copy of the frozen routed database, whichever one signs off: swaps and decompositions of the
 # banned cells, repair under the updated layer RC, a new route and extraction with the updated
 # rules. ORFS then writes the final views and the GDS of the variant eco.
-FROZEN_ODB ?= $(FLOW_RESULTS)/6_final.odb
-FROZEN_SDC ?= $(FLOW_RESULTS)/6_final.sdc
+FROZEN_ODB ?= $(FINAL_ODB)
+FROZEN_SDC ?= $(FROZEN_RESULTS)/6_final.sdc
 # The ECO's route runs alone, like the frozen route.
 ECO_THREADS ?= $(ROUTE_THREADS)
 ECO_ROUNDS ?= 2
@@ -481,7 +486,7 @@ eco-views-run:
 .PHONY: views-eco
 # The folder is given whole, because the flow's make, which writes the timing models, runs in FLOW_HOME.
 views-eco:
-	$(MAKE) views VIEW_DIR=$(abspath $(ECO_DIR))/views VIEW_LEVEL=eyre_bpu_eco FLOW_RESULTS=$(ECO_FINAL) \
+	$(MAKE) views VIEW_DIR=$(abspath $(ECO_DIR))/views VIEW_LEVEL=eyre_bpu_eco FROZEN_RESULTS=$(ECO_FINAL) \
 		FINAL_ODB=$(ECO_FINAL)/6_final.odb
 
 # FROZEN GRID AND MACROS

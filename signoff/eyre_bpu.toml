@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/eyre_bpu/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/eyre_bpu/base/6_final.odb"
-gds = "build/flow/results/asap7/eyre_bpu/base/6_final.gds"
+odb = "build/fix/flow/results/asap7/eyre_bpu/route_fix/6_final.odb"
+gds = "build/fix/flow/results/asap7/eyre_bpu/route_fix/6_final.gds"
 
 # MODES
 [[mode]]

@@ -12,7 +12,7 @@ gds = "build/eco/flow/results/asap7/eyre_bpu/eco_fix/6_final.gds"
 # Signals are rerouted on M2 to M7, so only the layers above them are held here. The grid's shapes on
 # M1 to M7 and the macros' places are compared by make check-frozen-grid.
 [frozen]
-start = "build/flow/results/asap7/eyre_bpu/base/6_final.odb"
+start = "build/fix/flow/results/asap7/eyre_bpu/route_fix/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 reason = "kit update after first sign-off: banned cells replaced in place, grid, pins and outline kept"
