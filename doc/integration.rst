@@ -234,7 +234,7 @@ The small views are committed under ``views/eyre_bpu`` and ``views/eyre_bpu_eco`
 Each begins with a comment that names its level, the command and the SHA-256 of the final database it was written from, and the sign-off run of each level compares the committed copies with the ones it has just built (``[[rebuilt]]``).
 ``make views-commit`` copies a build's small views of both levels into ``views/``.
 GDS, SPEF and the netlist are too large to commit and are rebuilt by ``make views`` and ``make views-eco`` (``make signoff`` runs both).
-Their sizes and SHA-256 are below, the frozen level's from run L and the ECO's from release 1.0.1 (run K).
+Their sizes and SHA-256 are below, the frozen level's from run M and the ECO's from release 1.0.1 (run K).
 Only the netlists repeat byte for byte: the ECO's is written from a database that two runs of the ECO's repair wrote the same byte for byte.
 The SPEF carries the date of its extraction in its ``*DATE`` line and the GDS the date of its merge in its library header, and every ``make signoff`` merges the GDS again, so those two differ from run to run.
 
@@ -248,15 +248,15 @@ The SPEF carries the date of its extraction in its ``*DATE`` line and the GDS th
      - SHA-256
    * - ``eyre_bpu``
      - ``eyre_bpu.v``
-     - 13,485,707
-     - ``f2eb5738cabff8f9a268b003eedb5d2fd19a9487cacb643e8225e7a916f0ef8e``
+     - 13,488,932
+     - ``ba9937fce34d0db9b335527dd5b969a98f170102950a2a7b28c412062f979f35``
    * - ``eyre_bpu``
      - ``eyre_bpu.spef``
-     - 119,848,240
+     - 119,892,304
      - differs by date
    * - ``eyre_bpu``
      - ``eyre_bpu.gds``
-     - 101,338,368
+     - 101,394,534
      - differs by date
    * - ``eyre_bpu_eco``
      - ``eyre_bpu.v``
@@ -322,7 +322,7 @@ Known limits
 
 * The macros' Liberty views are typical-only. Their instances carry a 10% derate, and figures that depend on them (macro paths, macro power and the IR drop around the macros) are estimates.
 * Figures that the core computes from the LEF abstract and the Liberty model are estimates. Flat timing with the block's netlist and SPEF is the reference.
-* The frozen views in ``views/eyre_bpu`` are written from run L's final database, which carries the current update decision and misses two slew limits (one scan-enable net, one clock leaf), so it is not signed off. The ECO's views in ``views/eyre_bpu_eco`` are still release 1.0.1's (run K, on the earlier RTL) until the ECO runs on the new frozen database. The last pair that gives SIGNOFF PASS at both levels is release 1.0.1's (tag v1.0.1).
+* The frozen views in ``views/eyre_bpu`` are written from run M's final database, which carries the current update decision. Its sign-off run passed every item but two stale pending rows, which were then dropped, and a full run without them is still to come. The ECO's views in ``views/eyre_bpu_eco`` are still release 1.0.1's (run K, on the earlier RTL) until the ECO runs on the new frozen database. The last pair that gives SIGNOFF PASS at both levels is release 1.0.1's (tag v1.0.1).
 * The ECO database carries no banned cell and keeps the frozen outline, pins, macro placement and power grid, so it can replace the frozen block in place.
 * The ECO's views are extracted with the updated rules (10% more capacitance on M1 to M7), and the frozen database's views with the kit's installed rules. The chip must time the block with the rules of the kit that it is built with.
 * A redirect that keeps 64 entries gets its first target only after commits leave 62 entries, so the backend sees a longer latency than 5 cycles there.

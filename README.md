@@ -5,41 +5,44 @@ It predicts one fetch block of up to 32 bytes per cycle with a 24-entry first-le
 It is hardened flat on ASAP7 at 900 MHz with 17 SRAM macros, and taken through the kit-update ECO.
 The specification is in [doc/specification.rst](doc/specification.rst), the ports and their behaviour in [doc/interface.rst](doc/interface.rst), and what chip integration receives in [doc/integration.rst](doc/integration.rst).
 
-![Final database of the frozen level, run L (flow inputs of commit ce32610): macros grey, flops blue, clock tree red, clock gates orange, hold delay cells green, other logic light grey; the FTQ entries stand as rows in the west strip](runs/layout.png)
+![Final database of the frozen level, run M (run L's route, flow inputs of commit ce32610, repaired by make route-fix of commit e74a6db): macros grey, flops blue, clock tree red, clock gates orange, hold delay cells green, other logic light grey; the FTQ entries stand as rows in the west strip](runs/layout.png)
 
 Training now makes a table update only when a table that takes part can change by the outcome (commit ce32610, interface specification, section Table update), so a replay of a learned block, a table being swept or a far direct branch no longer costs s1 two cycles.
-Run L rebuilt the frozen level on this RTL from an empty build folder ([runs/20-update-rule.rst](runs/20-update-rule.rst)), and its sign-off run at commit ec7550f gives:
+Run L rebuilt the frozen level on this RTL from an empty build folder ([runs/20-update-rule.rst](runs/20-update-rule.rst)) and missed two slew limits, each on one net.
+Run M repaired its routed database on its own extraction (`make route-fix`, now part of `make signoff`), with a second buffer for the far sinks of one clock leaf and a split of one scan-enable net ([runs/21-route-fix.rst](runs/21-route-fix.rst)).
+Its sign-off run at commit b5241df gives:
 
     SIGNOFF FAIL eyre_bpu (not signed off): 28 passed; failed: clocks, electrical; not applicable: frozen, antenna, levels, record
 
-The two misses are one net each, 25 scan-enable pins over the 320 ps slew limit (worst 333 ps at FF) and 13 clock pins of one leaf over 60 ps at TT (worst 68.7 ps), and both stand in `signoff/pending`.
-The kit-update ECO has not yet been run on run L's database, so the level `eyre_bpu_eco` is open on this RTL.
+Both failed items are only the two pending rows of the slews, which no longer fail (`nothing fails under the pending row ...: remove the row`), and the rows were dropped at commit 408488e.
+A full sign-off run of the frozen level without them has not been made yet.
+The kit-update ECO has not yet been run to its end on run M's database, so the level `eyre_bpu_eco` is open on this RTL.
 The design at this commit is therefore not signed off.
 Release 1.0.1 (commit c01c6ea) is the last release, signed off at both levels with the earlier update decision.
 
 ## Targets and results
 
-The frozen level's figures come from run L's final database (SHA-256 24efe8c0...), built from an empty folder on the RTL of commit ce32610, and from its sign-off run at commit ec7550f ([runs/20-update-rule.rst](runs/20-update-rule.rst)).
+The frozen level's figures come from run M's final database (SHA-256 435c8019...), run L's route on the RTL of commit ce32610 repaired by `make route-fix`, and from its sign-off run at commit b5241df ([runs/21-route-fix.rst](runs/21-route-fix.rst)).
 The ECO's figures are those of release 1.0.1: run K's ECO on run J's frozen database, with the earlier update decision, signed off at commit c01c6ea ([runs/19-release.rst](runs/19-release.rst)). They are not figures of the current RTL.
 Both are timed by `signoff` at SS, TT and FF with 5% OCV, 35 ps of setup and 8 ps of hold uncertainty, the ECO with the updated extraction rules.
 Timing, power and IR figures rest on the macros' typical-only views (derated by 10%) and are estimates in that respect.
 The function figures (fetch rate, latency, penalties, coverage, mutants) are those of the current testbench on the current RTL.
 CI on a clean clone of commit e98d578 with an empty HOME passed 10 of 10 steps in 14 minutes (`.ci/run`); the commits after it change documents only.
 
-| target | specification | frozen level, run L | kit-update ECO, run K (release 1.0.1) |
+| target | specification | frozen level, run M | kit-update ECO, run K (release 1.0.1) |
 |---|---|---|---|
-| setup, period 1111 ps | no negative slack | met at every corner and mode, worst +7.3 ps at SS | met, worst +12.9 ps at SS |
-| hold at SS, TT and FF | no negative slack | +12.5, +11.0 and +0.7 ps | +17.3, +11.8 and +4.6 ps |
-| port-register skew | 5% of the period (55.6 ps) | 37.3 ps at SS | 33.1 ps at SS |
-| clock slew at TT | 60 ps | missed: 68.7 ps at 13 sinks of one leaf of the update state's gated clock | 40.3 ps |
-| signal slew, capacitance | Liberty limits | slew missed at 25 scan-enable pins of one net, worst 333.4 of 320 ps at FF; capacitance 20.0 of 23.0 fF | met at every corner and mode, worst slew 312.0 of 320 ps at FF, capacitance 17.7 of 23.0 fF |
-| routing, DRC, LVS | clean; no DRC class beyond a stock block's | 0 router violations; routing, DRC and LVS pass | the same; every signal net routed again under the updated rules |
+| setup, period 1111 ps | no negative slack | met at every corner and mode, worst +17.6 ps at SS | met, worst +12.9 ps at SS |
+| hold at SS, TT and FF | no negative slack | +12.3, +11.3 and +5.2 ps | +17.3, +11.8 and +4.6 ps |
+| port-register skew | 5% of the period (55.6 ps) | 39.6 ps at SS | 33.1 ps at SS |
+| clock slew at TT | 60 ps | 51.0 ps | 40.3 ps |
+| signal slew, capacitance | Liberty limits | met at every corner and mode, worst slew 318.7 of 320 ps at FF, capacitance 20.0 of 23.0 fF | met at every corner and mode, worst slew 312.0 of 320 ps at FF, capacitance 17.7 of 23.0 fF |
+| routing, DRC, LVS | clean; no DRC class beyond a stock block's | 0 router violations after both reroutes; routing, DRC and LVS pass | the same; every signal net routed again under the updated rules |
 | static IR drop per rail | 3% | 2.52% on VDD, 2.34% on VSS | 2.52% on VDD |
 | power at TT on the workload | | 148.7 mW | 152.4 mW |
 | SLVT share | 35% at most | 9.1% | 9.1% |
 | banned instances of the kit update | none after the ECO | 22,462 before the ECO | 0 (22,005 swapped to another master, 3,445 cells added, 4 removed, 8,372 moved) |
 | outline, pins, macros, power grid | unchanged by the ECO | | unchanged (`[frozen]` table of the sign-off, `make check-frozen-grid`) |
-| placed cells | about 50,000 as first estimated; the specification's corrected estimate +-10% | 64,261 against 62,500 (+28.5% on 50,000) | 66,059 against 65,700 (+32% on 50,000) |
+| placed cells | about 50,000 as first estimated; the specification's corrected estimate +-10% | 64,288 against 62,500 (+28.6% on 50,000) | 66,059 against 65,700 (+32% on 50,000) |
 | die area | 37,600 to 38,400 um2 | 38,379 um2 (222.102 x 172.8 um) | the same |
 | starting utilization | 53% | 54.3% of the synthesized netlist with scan flops and synthesis's buffers (53.4% without the buffers) | the same as run J's frozen level, 54.1% |
 | aspect ratio, east-west over north-south | 1.3 | 1.293 | the same |
@@ -56,7 +59,7 @@ CI on a clean clone of commit e98d578 with an empty HOME passed 10 of 10 steps i
 All 3 updates in the workload's window changed an entry. The update decision still makes updates that change nothing in the cases that the interface specification lists (a counter or useful field at its limit, rows changed since the prediction, a movable slot beyond the resolved end, a return or indirect branch that keeps its target bits).
 
 The requirements estimated about 50,000 placed cells.
-With the uBTB at 24 entries, the end of its range nearest that figure, the frozen level holds 64,261 (run L) and release 1.0.1's ECO 66,059 (run K).
+With the uBTB at 24 entries, the end of its range nearest that figure, the frozen level holds 64,288 (run M) and release 1.0.1's ECO 66,059 (run K).
 By class the difference is the FTQ select tree, which lets the entries stand as rows (about 8,200 logic cells), the buffers that timing-driven placement inserts (about 4,900), the units' own logic, about 3,000 cells above its first estimate, and the ECO's decompositions (3,205 cells), while the clock tree (3,355) and hold cells (1,120 frozen, 1,176 ECO) come out below their estimate.
 The specification's section Size corrects the estimate by class to 62,500 and 65,700, and `make check-targets` holds each level within 10% of it.
 Starting utilization is 54.3% (run L), above 53%, because the FTQ select tree grew the netlist after the outline was fixed inside the die-area goal.
@@ -69,19 +72,22 @@ Closed:
 - New tests: `replay_nochange` (learned blocks replayed before their first branch, 175 of 175 updates changing nothing on the release 1.0.1 RTL and none made now; far calls and jumps behind never-taken conditionals, no update), `tage_useful` (a TAGE entry's useful decrement, which the fewer updates left to a mutant), and `reset_sweep` and `restart_queued` timed for the decision on the tables that take part. The bench keeps 12 runs, all passing.
 - Review rows R19 and R20 of the update rule, from the requirements and the specification alone.
 - Documents: the redirect latency's condition wherever the latency is reported, s1 at 64 entries waiting until commits leave 62, the backend naming only entries accepted two or more cycles before, and the interface's gaps on branch codes 6 and 7, the ITTAGE provider, the bias of a way at `o`, the uBTB update, the allocation pointers and the cycle in which the error flag rises.
-- Run L rebuilt the frozen level on the new RTL from an empty build folder, with setup, hold, DRC, LVS, routing and IR met. Its views, layout picture and record row are committed.
+- Run L rebuilt the frozen level on the new RTL from an empty build folder, with setup, hold, DRC, LVS, routing and IR met.
+- Run M cleared run L's two slew misses by a scripted repair of the routed database (`make route-fix`): the update state's clock leaf went from 68.7 to under 51 ps at TT, the scan-enable net from 333.4 ps to under 320 ps, and setup from +7.3 to +17.6 ps at SS and hold from +0.7 to +5.2 ps at FF. Its final database is now the frozen level's, and its views and layout picture are committed.
+- `test=reset` waited without end for a table read in a learned loop that wants no update, with 24 of seeds 1 to 200 on this RTL and with almost the same seeds on the release 1.0.1 RTL. A trial that sees no read within 300 cycles now forces a misprediction that must update, and every wait is bounded. Seeds 1 to 200 pass.
 
 Open:
-- The frozen level misses the signal slew limit on one scan-enable net and the clock slew limit on one leaf of a gated clock (`signoff/pending`, [runs/20-update-rule.rst](runs/20-update-rule.rst)). The route's repair splits slow nets only before its reroute. A first scripted repair on the routed database (`make route-fix`, not part of `make signoff`) split the slow net and cleared the signal slew, but the seven clock drivers that it moved to their sinks left setup at -41 ps and clock pins over 100 ps, so it was stopped and its database is not used.
-- The kit-update ECO has not been run on run L's database. Its committed views (`views/eyre_bpu_eco`) and its record row are release 1.0.1's, so its sign-off would also fail the rebuilt check until it runs.
+- A full sign-off run of the frozen level without the dropped pending rows, with `--record`, is still to come. The record rows of run M's sign-off run were not kept, so `runs/signoff.csv` still holds run L's frozen rows.
+- The kit-update ECO has not been run to its end on run M's database. Its committed views (`views/eyre_bpu_eco`) and its record row are release 1.0.1's, so its sign-off would also fail the rebuilt check until it runs.
+- The worst signal slew of the frozen level is 318.7 ps at FF against 320 ps, on a scan-enable pin of the uBTB that the repair did not touch.
+- The first reroute of run M lost 41 ps of setup on two nets of 80 and 97 loads that the repair had not changed; the second round buffered them, and the cause was not analysed.
 - The update decision still makes updates that change nothing where a counter is at its limit or the rows have changed since the prediction; none occurred in the workload's window.
 - Review row R20: a correctly predicted block leaves an aliased BTB way valid, since no update is wanted for it.
-- `test=reset` with seeds other than the bench's 6 can wait for a table read that the new rule no longer makes (seed 23 reaches the watchdog in reset trial 7).
 - The reroutes after a repair still visit the whole block in their first two passes ([runs/18-eco-reroute.rst](runs/18-eco-reroute.rst)).
 - The stage stamps do not see flow variables given on make's command line (for example `ABC_AREA=1`), so a build folder used for such a trial must be emptied before a normal run.
 - Every `make signoff` repeats the GDS merge of the finish, which writes the GDS with a new date, so the frozen level's views are written again.
 - The SDC that the ECO's repair writes lists the macro derates in an order that changes from run to run, and the rebuilt check compares the SDC views line for line.
-- From an empty build folder the frozen flow takes about 2 h 35 min on this machine (run L), and the ECO about 2 h 40 min more (run J).
+- From an empty build folder the frozen flow takes about 2 h 35 min on this machine (run L), its route repair 1 h 35 min more (run M), and the ECO about 2 h 40 min more (run J).
 
 ## Release 1.0.1
 
@@ -114,7 +120,7 @@ It prints `N passed, N failed`.
 | `make check-floorplan`, `make check-fourstate`, `make check-targets`, `make check-stamps` | own checks (`make check-targets-bad` shows the targets failing on two bad inputs) |
 | `make flow-STAGE` | any stage of OpenROAD-flow-scripts, for example `make flow-cts` |
 | `make route` | the global and detailed route, with repair on the extracted route, the split of nets still over the slew limit, the reroute of what it touched and threshold swaps, at 15 threads |
-| `make route-fix`, `make route-fix-final` | a repair of the routed frozen database on its own extraction, with a reroute, into the flow variant `route_fix`, and its final report and GDS (a first attempt, not part of `make signoff`) |
+| `make route-fix`, `make route-fix-final` | the repair of the routed frozen database on its own extraction (a second buffer for far sinks of a clock leaf over the clock slew limit, the split of nets over the slew limit, repair and reroute) into the flow variant `route_fix`, and its final report and GDS, which are the frozen level's final database |
 | `make route-vt-eco` | the threshold swaps alone on a routed database, into `5_2_route_vt.odb` |
 | `make views`, `make views-eco` | hand-off views of the frozen and the ECO database into `build/views` and `build/eco/views` |
 | `make views-commit` | the small views of both builds into `views/`, for a release |
