@@ -322,7 +322,7 @@ Known limits
 
 * The macros' Liberty views are typical-only. Their instances carry a 10% derate, and figures that depend on them (macro paths, macro power and the IR drop around the macros) are estimates.
 * Figures that the core computes from the LEF abstract and the Liberty model are estimates. Flat timing with the block's netlist and SPEF is the reference.
-* The frozen views in ``views/eyre_bpu`` are written from run M's final database, which carries the current update decision. Its sign-off run passed every item but two stale pending rows, which were then dropped, and a full run without them is still to come. The ECO's views in ``views/eyre_bpu_eco`` are still release 1.0.1's (run K, on the earlier RTL) until the ECO runs on the new frozen database. The last pair that gives SIGNOFF PASS at both levels is release 1.0.1's (tag v1.0.1).
+* The frozen views in ``views/eyre_bpu`` are written from run M's final database, which carries the current update decision. It is signed off (SIGNOFF PASS eyre_bpu at commit c4a7b80). The ECO's views in ``views/eyre_bpu_eco`` are still release 1.0.1's (run K, on the earlier RTL) until the ECO runs on the new frozen database. The last pair that gives SIGNOFF PASS at both levels is release 1.0.1's (tag v1.0.1).
 * The ECO database carries no banned cell and keeps the frozen outline, pins, macro placement and power grid, so it can replace the frozen block in place.
 * The ECO's views are extracted with the updated rules (10% more capacitance on M1 to M7), and the frozen database's views with the kit's installed rules. The chip must time the block with the rules of the kit that it is built with.
 * A redirect that keeps 64 entries gets its first target only after commits leave 62 entries, so the backend sees a longer latency than 5 cycles there.

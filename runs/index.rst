@@ -271,8 +271,8 @@ The layout picture ``layout.png`` is written by ``make picture`` from the newest
      - 0 router violations after the route and the reroute; sign-off DRC pass
      - 64,261 frozen (estimate 62,500); 22,462 banned before the ECO
    * - `run M: repair of run L's route <21-route-fix.rst>`_
-     - ce32610, e74a6db (sign-off at b5241df)
-     - frozen: second buffer on one clock leaf, split of one scan-enable net, two reroutes, threshold swaps; final database, views, sign-off run (fails only on the two stale pending rows); ECO started on it
+     - ce32610, e74a6db (sign-off at c4a7b80)
+     - frozen: second buffer on one clock leaf, split of one scan-enable net, two reroutes, threshold swaps; final database, views, SIGNOFF PASS eyre_bpu with --record; ECO started on it
      - +17.6 at SS at sign-off
      - 0
      - +5.2 ps at FF at sign-off

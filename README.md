@@ -10,19 +10,17 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 Training now makes a table update only when a table that takes part can change by the outcome (commit ce32610, interface specification, section Table update), so a replay of a learned block, a table being swept or a far direct branch no longer costs s1 two cycles.
 Run L rebuilt the frozen level on this RTL from an empty build folder ([runs/20-update-rule.rst](runs/20-update-rule.rst)) and missed two slew limits, each on one net.
 Run M repaired its routed database on its own extraction (`make route-fix`, now part of `make signoff`), with a second buffer for the far sinks of one clock leaf and a split of one scan-enable net ([runs/21-route-fix.rst](runs/21-route-fix.rst)).
-Its sign-off run at commit b5241df gives:
+Its sign-off run with `--record` at commit c4a7b80 gives:
 
-    SIGNOFF FAIL eyre_bpu (not signed off): 28 passed; failed: clocks, electrical; not applicable: frozen, antenna, levels, record
+    SIGNOFF PASS eyre_bpu: 30 passed; not applicable: frozen, antenna, levels, record
 
-Both failed items are only the two pending rows of the slews, which no longer fail (`nothing fails under the pending row ...: remove the row`), and the rows were dropped at commit 408488e.
-A full sign-off run of the frozen level without them has not been made yet.
 The kit-update ECO has not yet been run to its end on run M's database, so the level `eyre_bpu_eco` is open on this RTL.
 The design at this commit is therefore not signed off.
 Release 1.0.1 (commit c01c6ea) is the last release, signed off at both levels with the earlier update decision.
 
 ## Targets and results
 
-The frozen level's figures come from run M's final database (SHA-256 435c8019...), run L's route on the RTL of commit ce32610 repaired by `make route-fix`, and from its sign-off run at commit b5241df ([runs/21-route-fix.rst](runs/21-route-fix.rst)).
+The frozen level's figures come from run M's final database (SHA-256 435c8019...), run L's route on the RTL of commit ce32610 repaired by `make route-fix`, and from its sign-off run at commit c4a7b80 ([runs/21-route-fix.rst](runs/21-route-fix.rst)).
 The ECO's figures are those of release 1.0.1: run K's ECO on run J's frozen database, with the earlier update decision, signed off at commit c01c6ea ([runs/19-release.rst](runs/19-release.rst)). They are not figures of the current RTL.
 Both are timed by `signoff` at SS, TT and FF with 5% OCV, 35 ps of setup and 8 ps of hold uncertainty, the ECO with the updated extraction rules.
 Timing, power and IR figures rest on the macros' typical-only views (derated by 10%) and are estimates in that respect.
@@ -73,11 +71,10 @@ Closed:
 - Review rows R19 and R20 of the update rule, from the requirements and the specification alone.
 - Documents: the redirect latency's condition wherever the latency is reported, s1 at 64 entries waiting until commits leave 62, the backend naming only entries accepted two or more cycles before, and the interface's gaps on branch codes 6 and 7, the ITTAGE provider, the bias of a way at `o`, the uBTB update, the allocation pointers and the cycle in which the error flag rises.
 - Run L rebuilt the frozen level on the new RTL from an empty build folder, with setup, hold, DRC, LVS, routing and IR met.
-- Run M cleared run L's two slew misses by a scripted repair of the routed database (`make route-fix`): the update state's clock leaf went from 68.7 to under 51 ps at TT, the scan-enable net from 333.4 ps to under 320 ps, and setup from +7.3 to +17.6 ps at SS and hold from +0.7 to +5.2 ps at FF. Its final database is now the frozen level's, and its views and layout picture are committed.
+- Run M cleared run L's two slew misses by a scripted repair of the routed database (`make route-fix`): the update state's clock leaf went from 68.7 to under 51 ps at TT, the scan-enable net from 333.4 ps to under 320 ps, and setup from +7.3 to +17.6 ps at SS and hold from +0.7 to +5.2 ps at FF. Its final database is now the frozen level's, signed off at commit c4a7b80, and its views, layout picture and record row are committed.
 - `test=reset` waited without end for a table read in a learned loop that wants no update, with 24 of seeds 1 to 200 on this RTL and with almost the same seeds on the release 1.0.1 RTL. A trial that sees no read within 300 cycles now forces a misprediction that must update, and every wait is bounded. Seeds 1 to 200 pass.
 
 Open:
-- A full sign-off run of the frozen level without the dropped pending rows, with `--record`, is still to come. The record rows of run M's sign-off run were not kept, so `runs/signoff.csv` still holds run L's frozen rows.
 - The kit-update ECO has not been run to its end on run M's database. Its committed views (`views/eyre_bpu_eco`) and its record row are release 1.0.1's, so its sign-off would also fail the rebuilt check until it runs.
 - The worst signal slew of the frozen level is 318.7 ps at FF against 320 ps, on a scan-enable pin of the uBTB that the repair did not touch.
 - The first reroute of run M lost 41 ps of setup on two nets of 80 and 97 loads that the repair had not changed; the second round buffered them, and the cause was not analysed.
