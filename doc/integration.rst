@@ -234,8 +234,7 @@ The small views are committed under ``views/eyre_bpu`` and ``views/eyre_bpu_eco`
 Each begins with a comment that names its level, the command and the SHA-256 of the final database it was written from, and the sign-off run of each level compares the committed copies with the ones it has just built (``[[rebuilt]]``).
 ``make views-commit`` copies a build's small views of both levels into ``views/``.
 GDS, SPEF and the netlist are too large to commit and are rebuilt by ``make views`` and ``make views-eco`` (``make signoff`` runs both).
-Their sizes and SHA-256 are below, the frozen level's from run M and the ECO's from release 1.0.1 (run K).
-Only the netlists repeat byte for byte: the ECO's is written from a database that two runs of the ECO's repair wrote the same byte for byte.
+Their sizes and SHA-256 are below, the frozen level's from run M and the ECO's from run N.
 The SPEF carries the date of its extraction in its ``*DATE`` line and the GDS the date of its merge in its library header, and every ``make signoff`` merges the GDS again, so those two differ from run to run.
 
 .. list-table::
@@ -260,15 +259,15 @@ The SPEF carries the date of its extraction in its ``*DATE`` line and the GDS th
      - differs by date
    * - ``eyre_bpu_eco``
      - ``eyre_bpu.v``
-     - 13,656,740
-     - ``7a852b9c062662fcaab0c64bffbe5ca931f8e79d162805920991f056facdcb9d``
+     - 13,810,479
+     - ``88c153c39d2050bb46f8eea31d7fe8469861750947ce3afd91eafa1bc35a40e6``
    * - ``eyre_bpu_eco``
      - ``eyre_bpu.spef``
-     - 119,351,293
+     - 123,793,792
      - differs by date
    * - ``eyre_bpu_eco``
      - ``eyre_bpu.gds``
-     - 101,085,386
+     - 103,975,306
      - differs by date
 
 Each Liberty model is written by its own tool run, because a run with several corners loaded gives every view the slow clock-to-output, which hides hold at the core level.
@@ -322,8 +321,8 @@ Known limits
 
 * The macros' Liberty views are typical-only. Their instances carry a 10% derate, and figures that depend on them (macro paths, macro power and the IR drop around the macros) are estimates.
 * Figures that the core computes from the LEF abstract and the Liberty model are estimates. Flat timing with the block's netlist and SPEF is the reference.
-* The frozen views in ``views/eyre_bpu`` are written from run M's final database, which carries the current update decision. It is signed off (SIGNOFF PASS eyre_bpu at commit c4a7b80). The ECO's views in ``views/eyre_bpu_eco`` are still release 1.0.1's (run K, on the earlier RTL) until the ECO runs on the new frozen database. The last pair that gives SIGNOFF PASS at both levels is release 1.0.1's (tag v1.0.1).
+* The frozen views in ``views/eyre_bpu`` are written from run M's final database and the ECO's views in ``views/eyre_bpu_eco`` from run N's, both on the current update decision, and both levels are signed off (SIGNOFF PASS eyre_bpu at commit c4a7b80, eyre_bpu_eco at a03edd7).
 * The ECO database carries no banned cell and keeps the frozen outline, pins, macro placement and power grid, so it can replace the frozen block in place.
 * The ECO's views are extracted with the updated rules (10% more capacitance on M1 to M7), and the frozen database's views with the kit's installed rules. The chip must time the block with the rules of the kit that it is built with.
 * A redirect that keeps 64 entries gets its first target only after commits leave 62 entries, so the backend sees a longer latency than 5 cycles there.
-* The block holds about 62,500 placed cells (66,000 after the ECO), not the 50,000 first estimated. The Eyre-BPU specification gives the count by class in its section Size.
+* The block holds about 62,500 placed cells (68,000 after the ECO), not the 50,000 first estimated. The Eyre-BPU specification gives the count by class in its section Size.

@@ -272,10 +272,19 @@ The layout picture ``layout.png`` is written by ``make picture`` from the newest
      - 64,261 frozen (estimate 62,500); 22,462 banned before the ECO
    * - `run M: repair of run L's route <21-route-fix.rst>`_
      - ce32610, e74a6db (sign-off at c4a7b80)
-     - frozen: second buffer on one clock leaf, split of one scan-enable net, two reroutes, threshold swaps; final database, views, SIGNOFF PASS eyre_bpu with --record; ECO started on it
+     - frozen: second buffer on one clock leaf, split of one scan-enable net, two reroutes, threshold swaps; final database, views, SIGNOFF PASS eyre_bpu with --record
      - +17.6 at SS at sign-off
      - 0
      - +5.2 ps at FF at sign-off
      - 0 (incremental)
      - 0 router violations after both reroutes; sign-off DRC pass
      - 64,288 frozen (estimate 62,500)
+   * - `run N: the kit-update ECO on run M <22-eco-on-run-m.rst>`_
+     - ce32610, a03edd7 (sign-off at a03edd7)
+     - ECO: edit, route (two routes, threshold swaps), repair (nothing to do), views; SIGNOFF PASS eyre_bpu_eco with --record
+     - +13.56 at SS at sign-off
+     - 0
+     - +5.6 ps at FF at sign-off
+     - 0 at global route
+     - 0 router violations after both routes; sign-off DRC pass
+     - 67,968 after the ECO (estimate 65,700); 0 banned left

@@ -25,16 +25,17 @@ eyre_bpu_eco,bench_override_penalty_s4,3
 eyre_bpu_eco,bench_redirect_latency,5
 eyre_bpu_eco,bench_targets,550
 eyre_bpu_eco,bench_updates,3
-eyre_bpu_eco,cell_area_um2,9895.34
+eyre_bpu_eco,bench_updates_changed,3
+eyre_bpu_eco,cell_area_um2,10142
 eyre_bpu_eco,core_area_um2,36691.9
 eyre_bpu_eco,die_area_um2,38379.2
 eyre_bpu_eco,excepted_endpoints,0
 eyre_bpu_eco,exceptions,1
 eyre_bpu_eco,fetch_rate,1
-eyre_bpu_eco,hold_slack_ns,0.004574
+eyre_bpu_eco,hold_slack_ns,0.005588
 eyre_bpu_eco,period_ns,1.111
-eyre_bpu_eco,power_mw,152.412
-eyre_bpu_eco,setup_slack_ns,0.01291
-eyre_bpu_eco,synth_cells,56907
-eyre_bpu_eco,timed_endpoints,56012
-eyre_bpu_eco,wire_length_um,540035
+eyre_bpu_eco,power_mw,151.233
+eyre_bpu_eco,setup_slack_ns,0.013561
+eyre_bpu_eco,synth_cells,57809
+eyre_bpu_eco,timed_endpoints,56016
+eyre_bpu_eco,wire_length_um,568403

@@ -14,50 +14,54 @@ Its sign-off run with `--record` at commit c4a7b80 gives:
 
     SIGNOFF PASS eyre_bpu: 30 passed; not applicable: frozen, antenna, levels, record
 
-The kit-update ECO has not yet been run to its end on run M's database, so the level `eyre_bpu_eco` is open on this RTL.
-The design at this commit is therefore not signed off.
+Run N took run M's database through the kit-update ECO ([runs/22-eco-on-run-m.rst](runs/22-eco-on-run-m.rst)), and its sign-off run with `--record` at commit a03edd7 gives:
+
+    SIGNOFF PASS eyre_bpu_eco: 31 passed; not applicable: antenna, levels, record
+
+The grid check, the ECO's targets and the scan shift on the ECO's netlist pass too, so both levels are signed off on the current RTL.
+The two sign-off runs and the own checks were run step by step on one build folder, not as one `make signoff` from an empty folder.
 Release 1.0.1 (commit c01c6ea) is the last release, signed off at both levels with the earlier update decision.
 
 ## Targets and results
 
 The frozen level's figures come from run M's final database (SHA-256 435c8019...), run L's route on the RTL of commit ce32610 repaired by `make route-fix`, and from its sign-off run at commit c4a7b80 ([runs/21-route-fix.rst](runs/21-route-fix.rst)).
-The ECO's figures are those of release 1.0.1: run K's ECO on run J's frozen database, with the earlier update decision, signed off at commit c01c6ea ([runs/19-release.rst](runs/19-release.rst)). They are not figures of the current RTL.
+The ECO's figures come from run N's final database (SHA-256 fc020a73...), the kit-update ECO on run M's, and from its sign-off run at commit a03edd7 ([runs/22-eco-on-run-m.rst](runs/22-eco-on-run-m.rst)).
 Both are timed by `signoff` at SS, TT and FF with 5% OCV, 35 ps of setup and 8 ps of hold uncertainty, the ECO with the updated extraction rules.
 Timing, power and IR figures rest on the macros' typical-only views (derated by 10%) and are estimates in that respect.
 The function figures (fetch rate, latency, penalties, coverage, mutants) are those of the current testbench on the current RTL.
 CI on a clean clone of commit c4a7b80 with an empty HOME passed 10 of 10 steps (`.ci/run`), in 68 minutes beside a detailed route of the ECO (14 minutes alone at commit e98d578); the commits after it change documents and record rows only.
 
-| target | specification | frozen level, run M | kit-update ECO, run K (release 1.0.1) |
+| target | specification | frozen level, run M | kit-update ECO, run N |
 |---|---|---|---|
-| setup, period 1111 ps | no negative slack | met at every corner and mode, worst +17.6 ps at SS | met, worst +12.9 ps at SS |
-| hold at SS, TT and FF | no negative slack | +12.3, +11.3 and +5.2 ps | +17.3, +11.8 and +4.6 ps |
-| port-register skew | 5% of the period (55.6 ps) | 39.6 ps at SS | 33.1 ps at SS |
-| clock slew at TT | 60 ps | 51.0 ps | 40.3 ps |
-| signal slew, capacitance | Liberty limits | met at every corner and mode, worst slew 318.7 of 320 ps at FF, capacitance 20.0 of 23.0 fF | met at every corner and mode, worst slew 312.0 of 320 ps at FF, capacitance 17.7 of 23.0 fF |
+| setup, period 1111 ps | no negative slack | met at every corner and mode, worst +17.6 ps at SS | met, worst +13.6 ps at SS |
+| hold at SS, TT and FF | no negative slack | +12.3, +11.3 and +5.2 ps | +13.3, +11.3 and +5.6 ps |
+| port-register skew | 5% of the period (55.6 ps) | 39.6 ps at SS | 45.3 ps at SS |
+| clock slew at TT | 60 ps | 51.0 ps | 55.2 ps |
+| signal slew, capacitance | Liberty limits | met at every corner and mode, worst slew 318.7 of 320 ps at FF, capacitance 20.0 of 23.0 fF | met at every corner and mode, worst slew 310.6 of 320 ps at FF, capacitance 18.5 of 23.0 fF |
 | routing, DRC, LVS | clean; no DRC class beyond a stock block's | 0 router violations after both reroutes; routing, DRC and LVS pass | the same; every signal net routed again under the updated rules |
-| static IR drop per rail | 3% | 2.52% on VDD, 2.34% on VSS | 2.52% on VDD |
-| power at TT on the workload | | 148.7 mW | 152.4 mW |
-| SLVT share | 35% at most | 9.1% | 9.1% |
-| banned instances of the kit update | none after the ECO | 22,462 before the ECO | 0 (22,005 swapped to another master, 3,445 cells added, 4 removed, 8,372 moved) |
+| static IR drop per rail | 3% | 2.52% on VDD, 2.34% on VSS | 2.53% on VDD, 2.34% on VSS |
+| power at TT on the workload | | 148.7 mW | 151.2 mW |
+| SLVT share | 35% at most | 9.1% | 9.6% |
+| banned instances of the kit update | none after the ECO | 22,462 before the ECO | 0 (22,858 swapped to another master, 3,684 cells added, 4 removed, 9,236 moved) |
 | outline, pins, macros, power grid | unchanged by the ECO | | unchanged (`[frozen]` table of the sign-off, `make check-frozen-grid`) |
-| placed cells | about 50,000 as first estimated; the specification's corrected estimate +-10% | 64,288 against 62,500 (+28.6% on 50,000) | 66,059 against 65,700 (+32% on 50,000) |
+| placed cells | about 50,000 as first estimated; the specification's corrected estimate +-10% | 64,288 against 62,500 (+28.6% on 50,000) | 67,968 against 65,700 (+35.9% on 50,000) |
 | die area | 37,600 to 38,400 um2 | 38,379 um2 (222.102 x 172.8 um) | the same |
-| starting utilization | 53% | 54.3% of the synthesized netlist with scan flops and synthesis's buffers (53.4% without the buffers) | the same as run J's frozen level, 54.1% |
+| starting utilization | 53% | 54.3% of the synthesized netlist with scan flops and synthesis's buffers (53.4% without the buffers) | the same |
 | aspect ratio, east-west over north-south | 1.3 | 1.293 | the same |
 | scan chains | 8 | 8 chains, six of 1,650 flops and two of 1,651; shift passes on the final netlist | shift passes on the ECO's netlist |
-| fetch rate, targets / (cycles - 2 x updates that changed an entry) | 0.99 or more | 1.00 (550 targets, 556 cycles, 3 updates, all 3 changed an entry) | not measured on the release 1.0.1 RTL with this formula |
+| fetch rate, targets / (cycles - 2 x updates that changed an entry) | 0.99 or more | 1.00 (550 targets, 556 cycles, 3 updates, all 3 changed an entry) | the same |
 | redirect latency, launch to capture | 5 cycles or fewer while the redirect keeps fewer than 64 entries | 5; a redirect that keeps 64 waits until commits leave 62 | the same |
 | override penalty, s3 and s4 | 2 and 3 cycles | 2 and 3 | the same |
 | uBTB entries | 24 to 40 | 24 | |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 |
 | antennas | clean | the kit has no antenna rules | the same |
-| RTL coverage, lines and branches | 90% | 100% and 100% | 100% and 100% (release 1.0.1 bench) |
-| mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 (release 1.0.1 bench) |
+| RTL coverage, lines and branches | 90% | 100% and 100% | 100% and 100% |
+| mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 
 All 3 updates in the workload's window changed an entry. The update decision still makes updates that change nothing in the cases that the interface specification lists (a counter or useful field at its limit, rows changed since the prediction, a movable slot beyond the resolved end, a return or indirect branch that keeps its target bits).
 
 The requirements estimated about 50,000 placed cells.
-With the uBTB at 24 entries, the end of its range nearest that figure, the frozen level holds 64,288 (run M) and release 1.0.1's ECO 66,059 (run K).
+With the uBTB at 24 entries, the end of its range nearest that figure, the frozen level holds 64,288 (run M) and the ECO 67,968 (run N).
 By class the difference is the FTQ select tree, which lets the entries stand as rows (about 8,200 logic cells), the buffers that timing-driven placement inserts (about 4,900), the units' own logic, about 3,000 cells above its first estimate, and the ECO's decompositions (3,205 cells), while the clock tree (3,355) and hold cells (1,120 frozen, 1,176 ECO) come out below their estimate.
 The specification's section Size corrects the estimate by class to 62,500 and 65,700, and `make check-targets` holds each level within 10% of it.
 Starting utilization is 54.3% (run L), above 53%, because the FTQ select tree grew the netlist after the outline was fixed inside the die-area goal.
@@ -72,11 +76,13 @@ Closed:
 - Documents: the redirect latency's condition wherever the latency is reported, s1 at 64 entries waiting until commits leave 62, the backend naming only entries accepted two or more cycles before, and the interface's gaps on branch codes 6 and 7, the ITTAGE provider, the bias of a way at `o`, the uBTB update, the allocation pointers and the cycle in which the error flag rises.
 - Run L rebuilt the frozen level on the new RTL from an empty build folder, with setup, hold, DRC, LVS, routing and IR met.
 - Run M cleared run L's two slew misses by a scripted repair of the routed database (`make route-fix`): the update state's clock leaf went from 68.7 to under 51 ps at TT, the scan-enable net from 333.4 ps to under 320 ps, and setup from +7.3 to +17.6 ps at SS and hold from +0.7 to +5.2 ps at FF. Its final database is now the frozen level's, signed off at commit c4a7b80, and its views, layout picture and record row are committed.
+- Run N took run M's database through the kit-update ECO with the released ECO scripts and signed it off. Its views, layout picture and record row are committed.
 - `test=reset` waited without end for a table read in a learned loop that wants no update, with 24 of seeds 1 to 200 on this RTL and with almost the same seeds on the release 1.0.1 RTL. A trial that sees no read within 300 cycles now forces a misprediction that must update, and every wait is bounded. Seeds 1 to 200 pass.
 
 Open:
-- The kit-update ECO has not been run to its end on run M's database. Its committed views (`views/eyre_bpu_eco`) and its record row are release 1.0.1's, so its sign-off would also fail the rebuilt check until it runs.
 - The worst signal slew of the frozen level is 318.7 ps at FF against 320 ps, on a scan-enable pin of the uBTB that the repair did not touch.
+- The ECO's placed cells (67,968) are 3.5% above the specification's corrected estimate of 65,700, within its 10%.
+- No `make signoff` from an empty build folder has been run on the current RTL; run L, run M and run N ran its steps one by one on one build folder.
 - The first reroute of run M lost 41 ps of setup on two nets of 80 and 97 loads that the repair had not changed; the second round buffered them, and the cause was not analysed.
 - The update decision still makes updates that change nothing where a counter is at its limit or the rows have changed since the prediction; none occurred in the workload's window.
 - Review row R20: a correctly predicted block leaves an aliased BTB way valid, since no update is wanted for it.
