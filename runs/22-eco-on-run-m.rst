@@ -109,5 +109,5 @@ At that commit the sign-off run with ``--record`` gave:
      - 568,403 um
 
 The clock slew rose from run M's 51.0 ps to 55.2 ps at TT on the same sink, since the updated rules add 10% of capacitance on M1 to M7; it stays under the 60 ps limit.
-The worst setup path at SS runs from the return stack's pointer to s1's fetch address, the path that run M's first reroute had slowed.
+The worst setup path at SS runs from the return stack's pointer to s1's fetch address.
 Not run: ``make signoff`` from an empty build folder on this RTL; the steps of runs L, M and N ran one by one on one build folder.

@@ -29,7 +29,7 @@ The ECO's figures come from run N's final database (SHA-256 fc020a73...), the ki
 Both are timed by `signoff` at SS, TT and FF with 5% OCV, 35 ps of setup and 8 ps of hold uncertainty, the ECO with the updated extraction rules.
 Timing, power and IR figures rest on the macros' typical-only views (derated by 10%) and are estimates in that respect.
 The function figures (fetch rate, latency, penalties, coverage, mutants) are those of the current testbench on the current RTL.
-CI on a clean clone of commit c4a7b80 with an empty HOME passed 10 of 10 steps (`.ci/run`), in 68 minutes beside a detailed route of the ECO (14 minutes alone at commit e98d578); the commits after it change documents and record rows only.
+CI on a clean clone of commit c4a7b80 with an empty HOME passed 10 of 10 steps (`.ci/run`), in 68 minutes beside a detailed route of the ECO (14 minutes alone at commit e98d578); the commits after it change documents, committed views and record rows only.
 
 | target | specification | frozen level, run M | kit-update ECO, run N |
 |---|---|---|---|
@@ -81,7 +81,6 @@ Closed:
 
 Open:
 - The worst signal slew of the frozen level is 318.7 ps at FF against 320 ps, on a scan-enable pin of the uBTB that the repair did not touch.
-- The ECO's placed cells (67,968) are 3.5% above the specification's corrected estimate of 65,700, within its 10%.
 - No `make signoff` from an empty build folder has been run on the current RTL; run L, run M and run N ran its steps one by one on one build folder.
 - The first reroute of run M lost 41 ps of setup on two nets of 80 and 97 loads that the repair had not changed; the second round buffered them, and the cause was not analysed.
 - The update decision still makes updates that change nothing where a counter is at its limit or the rows have changed since the prediction; none occurred in the workload's window.
@@ -90,7 +89,7 @@ Open:
 - The stage stamps do not see flow variables given on make's command line (for example `ABC_AREA=1`), so a build folder used for such a trial must be emptied before a normal run.
 - Every `make signoff` repeats the GDS merge of the finish, which writes the GDS with a new date, so the frozen level's views are written again.
 - The SDC that the ECO's repair writes lists the macro derates in an order that changes from run to run, and the rebuilt check compares the SDC views line for line.
-- From an empty build folder the frozen flow takes about 2 h 35 min on this machine (run L), its route repair 1 h 35 min more (run M), and the ECO about 2 h 40 min more (run J).
+- From an empty build folder the frozen flow takes about 2 h 35 min on this machine (run L), its route repair 1 h 35 min more (run M), and the ECO about 2 h 50 min more (run N, which shared the machine with other runs).
 
 ## Release 1.0.1
 
