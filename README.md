@@ -132,7 +132,7 @@ It prints `N passed, N failed`.
 | `make eco` | the kit-update ECO on a copy of the final database, with its views, into `build/eco` |
 | `make eco-fix` | repair of the routed ECO on its extraction, slow nets split first, and a reroute of what it touched, into the flow variant `eco_fix` |
 | `make eco-signoff` | the grid check, the targets and the sign-off run of the ECO (`signoff/eyre_bpu_eco.toml`) |
-| `make signoff` | the flow to GDS, the ECO's edit and route, then the views, the whole sign-off run and the own checks beside the ECO's final report and views, then the ECO's sign-off; every verdict is kept in `build/status` |
+| `make signoff` | the flow to GDS and the route repair, the ECO's edit and route, then the views, the whole sign-off run and the own checks beside the ECO's final report and views, then the ECO's sign-off; every verdict is kept in `build/status` |
 
 Flow stages rerun when the content of their inputs changes, not their file dates.
 Before and after every run of flow stages, `scripts/flow_stamps.py` compares and records a stamp of each stage's inputs: the stage's hook scripts and section of `flow/config.mk`, the RTL, constraints, flow command line and tool versions for synthesis, and the thread count for the detailed route.
