@@ -457,11 +457,11 @@ A table can change when it takes part in that cycle and the outcome gives it som
 With ``q`` the position in the valid first-hit byte of the s3 word, the rules are:
 
 * BTB: the s3 word is not valid; or ``q < o``; or ``q = o``, unless ``t`` is set, ``y`` equals the byte's type and is 1, 2, 6 or 7, and bits 15:1 of the entry's next equal ``T[15:1]``; or ``t`` is set and no first hit lies at or before ``o``.
-* TAGE (any table of the four): the s2 and s3 words are valid, and either ``M`` and ``K`` have a common bit at a position up to ``o``, or ``M`` has a bit up to ``o`` and some used slot has a provider other than 0 or a base bias of 2 or 3.
+* TAGE: the s2 and s3 words are valid, and some slot that is paired with a conditional branch of ``M`` up to ``o`` (as in TAGE update below) gives a write to a table that takes part. With ``P`` and the predicted direction from the s3 word, that is table ``P`` when the slot was used and ``P`` is not 0, or table ``P + 1`` when the slot was mispredicted and ``P < 4``.
 * ITTAGE: the s4 word is valid, ``t`` is set, ``y`` is 4 or 5, and either the provider ``P`` is not 0 and table ``P`` takes part, or the entry's next differs from ``T``, ``P < 3`` and table ``P + 1`` takes part.
 
 These rules see the rows only as the prediction saw them, so an update can still leave every row as it read it.
-That happens when a counter or a useful field is already at its limit, when the rows have changed since the prediction, when the slot that lets TAGE change holds a branch beyond ``o`` (slots are not paired with positions in this test), or when a return or indirect branch at ``o`` already holds ``T[15:1]``, whose way's target bits the entry does not show.
+That happens when a counter or a useful field is already at its limit, when the rows have changed since the prediction, or when a return or indirect branch at ``o`` already holds ``T[15:1]``, whose way's target bits the entry does not show.
 Such an update still holds s1 for two cycles.
 
 uBTB update
