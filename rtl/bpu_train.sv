@@ -169,7 +169,7 @@ module bpu_train
   assign weak_ittage = meta_s4_valid & b_indirect_taken & (meta4[55:54] != 2'd0) & (meta4[57:56] != 2'd3);
 
   // Tables that can change
-  // Judged on the rows as the prediction saw them, from the s3 word's first-hit byte.
+  // Judged on the rows as the prediction saw them, from the s3 word's first-hit byte and slots.
   logic [7:0]  first_byte;
   logic        hit_before;
   logic        hit_at;
@@ -177,7 +177,6 @@ module bpu_train
   logic        way_kept;
   logic [15:0] up_to_end;
   logic [15:0] resolved_conditional;
-  logic        slot_can_move;
   logic        btb_change;
   logic        tage_change;
   logic        ittage_change;
@@ -189,14 +188,8 @@ module bpu_train
     for (int r = 0; r < 16; r++) begin
       up_to_end[r] = (4'(r) <= resolved_end);
     end
-    slot_can_move = 1'b0;
-    for (int j = 0; j < 8; j++) begin
-      slot_can_move = slot_can_move | (meta3[8*j] & ((meta3[8*j+1 +: 3] != 3'd0) | meta3[8*j+5]));
-    end
   end
 
-  // A used slot with a provider or a taken base bias can move. Slots are not paired with
-  // positions here, so such a slot beyond o still counts.
   assign resolved_conditional = resolved_mask & up_to_end;
 
   assign hit_before = first_byte[7] & (first_byte[3:0] < resolved_end);
@@ -204,8 +197,48 @@ module bpu_train
   assign direct_type = (resolved_type == 3'd1) | (resolved_type == 3'd2) | (resolved_type == 3'd6) | (resolved_type == 3'd7);
   assign way_kept = resolved_taken & direct_type & (first_byte[6:4] == resolved_type) & b_target_low_equal;
   assign btb_change = btb_enable & (!meta_s3_valid | hit_before | (hit_at & !way_kept) | (!hit_before & !hit_at & resolved_taken));
-  assign tage_change = (|tage_enable) & meta_s2_valid & meta_s3_valid &
-                       ((|(resolved_conditional & resolved_taken_mask)) | ((|resolved_conditional) & slot_can_move));
+
+  // TAGE slots paired with resolved conditionals
+  logic [15:0][2:0] position_slot;
+  logic [7:0]       decide_paired;
+  logic [7:0]       decide_direction;
+  logic [7:0]       decide_mispredicted;
+  logic [7:0]       slot_write;
+  logic [7:0]       provider_part;                // by provider P, table P
+  logic [7:0]       allocate_part;                // by provider P, table P + 1
+  logic [7:0][4:0]  slot_state_next;
+
+  for (genvar r = 0; r < 16; r++) begin : g_position
+    assign position_slot[r][2] = meta1_address[4] ^ (({1'b0, meta1_address[3:0]} + 5'(r)) >= 5'd16);
+    assign position_slot[r][1:0] = meta1_address[1:0] + 2'(r);
+  end
+
+  always_comb begin
+    decide_paired = '0;
+    decide_direction = '0;
+    for (int r = 0; r < 16; r++) begin
+      for (int j = 0; j < 8; j++) begin
+        if (resolved_conditional[r] & (position_slot[r] == 3'(j)) & !decide_paired[j]) begin
+          decide_paired[j] = 1'b1;
+          decide_direction[j] = resolved_taken_mask[r];
+        end
+      end
+    end
+  end
+
+  assign provider_part = {3'b000, tage_enable, 1'b0};
+  assign allocate_part = {4'b0000, tage_enable};
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      slot_state_next[j] = {(meta3[8*j+1 +: 3] != 3'd0) ? meta3[8*j+6] : meta3[8*j+5], meta3[8*j +: 4]};
+      decide_mispredicted[j] = meta3[8*j] ? (slot_state_next[j][4] != decide_direction[j]) : decide_direction[j];
+      slot_write[j] = decide_paired[j] & ((meta3[8*j] & provider_part[meta3[8*j+1 +: 3]]) |
+                                          (decide_mispredicted[j] & allocate_part[meta3[8*j+1 +: 3]]));
+    end
+  end
+
+  assign tage_change = meta_s2_valid & meta_s3_valid & (|slot_write);
 
   // ITTAGE provider and the table above it
   logic [1:0] itt_provider;
@@ -250,29 +283,24 @@ module bpu_train
   // UPDATE STATE
   // The meta words leave the read port after B's first cycle, so the update keeps what it needs.
   logic [7:0][4:0] slot_state;
-  logic [7:0][4:0] slot_state_next;
   logic [63:0]     tage_hash;
   logic [55:0]     ittage_hash;
   logic            s2_present;
   logic            s3_present;
   logic            s4_present;
 
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      slot_state_next[j] = {(meta3[8*j+1 +: 3] != 3'd0) ? meta3[8*j+6] : meta3[8*j+5], meta3[8*j +: 4]};
-    end
-  end
-
   // Loaded at every decision, because start_update arrives too late for the clock gate. No other
   // decision can come before the update's write cycle, so the state still holds while it is used.
   bpu_gated_register #(
-    .WIDTH (20 + 40 + 64 + 56 + 4)
+    .WIDTH (20 + 40 + 16 + 64 + 56 + 4)
   ) u_update_state (
     .clk      (clk),
     .scan_en  (scan_en),
     .load     (decide),
-    .data_in  ({meta1_address[19:0], slot_state_next, meta2, meta4[55:0], meta_s2_valid, meta_s3_valid, meta_s4_valid, b_next_differs}),
-    .data_out ({block_address, slot_state, tage_hash, ittage_hash, s2_present, s3_present, s4_present, next_differs})
+    .data_in  ({meta1_address[19:0], slot_state_next, decide_paired, decide_direction, meta2, meta4[55:0],
+                meta_s2_valid, meta_s3_valid, meta_s4_valid, b_next_differs}),
+    .data_out ({block_address, slot_state, slot_paired, slot_direction, tage_hash, ittage_hash,
+                s2_present, s3_present, s4_present, next_differs})
   );
 
   // TABLE PERMISSIONS
@@ -291,30 +319,6 @@ module bpu_train
   assign btb_write = write_phase & btb_allowed;
   assign tage_write = {4{write_phase}} & tage_allowed;
   assign ittage_write = {3{write_phase}} & ittage_allowed;
-
-  // TAGE SLOTS
-  // Pairing with resolved branches
-  logic [15:0][2:0] position_slot;
-  logic [7:0]       paired_before;
-
-  for (genvar r = 0; r < 16; r++) begin : g_position
-    assign position_slot[r][2] = block_address[4] ^ (({1'b0, block_address[3:0]} + 5'(r)) >= 5'd16);
-    assign position_slot[r][1:0] = block_address[1:0] + 2'(r);
-  end
-
-  always_comb begin
-    paired_before = '0;
-    slot_direction = '0;
-    for (int r = 0; r < 16; r++) begin
-      for (int j = 0; j < 8; j++) begin
-        if (resolved_mask[r] & (4'(r) <= resolved_end) & (position_slot[r] == 3'(j)) & !paired_before[j]) begin
-          paired_before[j] = 1'b1;
-          slot_direction[j] = resolved_taken_mask[r];
-        end
-      end
-    end
-    slot_paired = paired_before;
-  end
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
