@@ -449,20 +449,22 @@ Whether an update is needed is decided in B's first cycle from the meta words, t
 An update is made when it is wanted and some table can change.
 It is wanted when:
 
-* the block was mispredicted: the entry's end, taken and next differ from ``o``, ``t`` and ``N``;
+* the block was mispredicted: any of the entry's end, taken and next differs from ``o``, ``t`` and ``N``;
 * or the s2 and s3 words are valid and a used s3 slot has a weak counter (provider counter not 0 or 7, or base bias not 0 or 3);
 * or the s4 word is valid, ``t`` is set, ``y`` is 4 or 5, the s4 provider is not 0 and its counter is not 3.
 
 A table can change when it takes part in that cycle and the outcome gives it something to write.
 With ``q`` the position in the valid first-hit byte of the s3 word, the rules are:
 
-* BTB: the s3 word is not valid; or ``q < o``; or ``q = o``, unless ``t`` is set, ``y`` equals the byte's type and is 1, 2, 6 or 7, and bits 15:1 of the entry's next equal ``T[15:1]``; or ``t`` is set and no first hit lies at or before ``o``.
+* BTB: without a valid s3 word, ``t`` is set. With a valid s3 word, ``q < o``; or ``q = o``, unless ``t`` is set, ``y`` equals the byte's type and is 1, 2, 6 or 7, and bits 15:1 of the entry's next equal ``T[15:1]``; or ``t`` is set and no first hit lies at or before ``o``.
 * TAGE: the s2 and s3 words are valid, and some slot that is paired with a conditional branch of ``M`` up to ``o`` (as in TAGE update below) gives a write to a table that takes part. With ``P`` and the predicted direction from the s3 word, that is table ``P`` when the slot was used and ``P`` is not 0, or table ``P + 1`` when the slot was mispredicted and ``P < 4``.
 * ITTAGE: the s4 word is valid, ``t`` is set, ``y`` is 4 or 5, and either the provider ``P`` is not 0 and table ``P`` takes part, or the entry's next differs from ``T``, ``P < 3`` and table ``P + 1`` takes part.
 
 These rules see the rows only as the prediction saw them, so an update can still leave every row as it read it.
-That happens when a counter or a useful field is already at its limit, when the rows have changed since the prediction, or when a return or indirect branch at ``o`` already holds ``T[15:1]``, whose way's target bits the entry does not show.
+That happens when a counter or a useful field is already at its limit, when the rows have changed since the prediction, when a table that did not take part in the prediction takes part in B's first cycle (an allocation can then write what the entry already holds), or when a return or indirect branch at ``o`` already holds ``T[15:1]``, whose way's target bits the entry does not show.
 Such an update still holds s1 for two cycles.
+For the same reason an update can be skipped that would have changed a row: when the rows have changed since the prediction (another block's allocation replaced the way that predicted this one), or when the BTB took no part in the prediction and holds a way of the block that a not-taken commit would invalidate.
+A correctly predicted block whose used slots all hold strong counters wants no update, so a strong provider's useful field is not raised and a stale not-taken way before ``o`` is not invalidated.
 
 uBTB update
 ~~~~~~~~~~~

@@ -196,7 +196,9 @@ module bpu_train
   assign hit_at = first_byte[7] & (first_byte[3:0] == resolved_end);
   assign direct_type = (resolved_type == 3'd1) | (resolved_type == 3'd2) | (resolved_type == 3'd6) | (resolved_type == 3'd7);
   assign way_kept = resolved_taken & direct_type & (first_byte[6:4] == resolved_type) & b_target_low_equal;
-  assign btb_change = btb_enable & (!meta_s3_valid | hit_before | (hit_at & !way_kept) | (!hit_before & !hit_at & resolved_taken));
+  // Without an s3 word the prediction did not see the BTB rows, and only a taken commit is sure to allocate.
+  assign btb_change = btb_enable & (meta_s3_valid ? (hit_before | (hit_at & !way_kept) | (!hit_before & !hit_at & resolved_taken))
+                                                  : resolved_taken);
 
   // TAGE slots paired with resolved conditionals
   logic [15:0][2:0] position_slot;
