@@ -806,22 +806,28 @@ module eyre_bpu_model #(
                 else if (first[7] && first[3:0] == o) btb_change = !same_at_o;
                 else btb_change = t;
                 btb_change = btb_change && participates(T_BTB);
-                begin
-                  logic any_m = 1'b0;
-                  logic any_k = 1'b0;
-                  logic slot_move = 1'b0;
-                  for (int r = 0; r <= int'(o); r++) begin
-                    if (m[r]) any_m = 1'b1;
-                    if (m[r] && k[r]) any_k = 1'b1;
+                if (b_meta_valid[0] && b_meta_valid[1]) begin
+                  for (int h = 0; h < 2; h++) begin
+                    for (int e = 0; e < 4; e++) begin
+                      int          rr = -1;
+                      logic        d;
+                      logic [7:0]  slot = b_meta[2][8*(4*h+e) +: 8];
+                      logic        used = slot[0];
+                      int          prov = int'(slot[3:1]);
+                      logic        ptaken = (prov != 0) ? slot[6] : slot[5];
+                      logic        mis;
+                      for (int r = 0; r <= int'(o); r++) begin
+                        addr_t br = a + 47'(r);
+                        if (rr < 0 && m[r] && br[4] == 1'(h) && br[1:0] == 2'(e)) rr = r;
+                      end
+                      if (rr < 0) continue;
+                      d = k[rr];
+                      mis = used ? (ptaken != d) : d;
+                      if (used && prov != 0 && participates(T_TAGE1 + prov - 1)) tage_change = 1'b1;
+                      if (mis && prov < 4 && participates(T_TAGE1 + prov)) tage_change = 1'b1;
+                    end
                   end
-                  for (int j = 0; j < 8; j++) begin
-                    logic [7:0] slot = b_meta[2][8*j +: 8];
-                    if (slot[0] && (slot[3:1] != 3'd0 || slot[5])) slot_move = 1'b1;
-                  end
-                  tage_change = any_k || (any_m && slot_move);
                 end
-                tage_change = tage_change && b_meta_valid[0] && b_meta_valid[1] &&
-                              (participates(T_TAGE1) || participates(T_TAGE1 + 1) || participates(T_TAGE1 + 2) || participates(T_TAGE1 + 3));
                 begin
                   int prov = int'(b_meta[3][55:54]);
                   itt_change = b_meta_valid[2] && t && (y == 3'd4 || y == 3'd5) &&
