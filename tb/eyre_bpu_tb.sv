@@ -2144,6 +2144,98 @@ module eyre_bpu_tb;
     ready_force = -1;
   endtask
 
+  // The branch at position 3 of a block entered at line position 13 of bank 1 lies in the next line,
+  // at line position 0 of bank 0, so it pairs with TAGE slot 0 of half 0. The BTB learns it with TAGE
+  // off, so no TAGE entry matches it and its bias of 2 predicts it taken. With ifu_ready held high s1
+  // runs one block ahead of fetch, and each cycle in which an update holds s1 is a cycle without a
+  // target.
+  task automatic tage_part_trial(string what, addr_t x, logic [9:0] enables, outcome_t out, int updates_expected);
+    addr_t  target = x + 47'h40;
+    longint deadline = cyc + 600;
+    int     updates, overrides;
+    int     gaps = 0;
+    held_t  h;
+
+    // Prediction with every table taking part
+    send_packet(default_config());
+    wait_handled();
+    ready_force = 0;
+    ask_restart(RESTART, x, -1, -1, 1'b1);
+    while ((req_valid || wait_squash) && cyc < deadline) @(posedge clk);
+    ready_force = 1;
+    while (held.size() == 0 && cyc < deadline) @(posedge clk);
+    if (held.size() == 0) begin
+      ready_force = 0;
+      miss($sformatf("tage_part %s: block %h not accepted after its restart", what, x));
+      return;
+    end
+    h = held[0];
+    if (h.start != x || !h.taken || h.end_pos != 4'd3 || h.next != target)
+      miss($sformatf("tage_part %s: block %h offered at %h taken %b end %0d next %h, not taken at 3 to %h", what, x,
+                     h.start, h.taken, h.end_pos, h.next, target));
+    cycles(2);
+    updates = count_update;
+    overrides = count_s3_override + count_s4_override;
+
+    // Configuration ahead of the commit
+    send_packet(config_packet(7'd8, 7'd16, 7'd32, 7'd64, 7'd8, 7'd16, 7'd32, enables, 9'h000));
+    commit_through(h.idx, out);
+    repeat (16) begin
+      @(negedge clk);
+      if (!dut_ifu_valid) gaps++;
+    end
+    ready_force = 0;
+
+    // Checks
+    if (pkt_q.size() > 0 || credits + credits_lost != 8)
+      miss($sformatf("tage_part %s: configuration and commit not handled within 16 cycles", what));
+    if (count_s3_override + count_s4_override != overrides)
+      miss($sformatf("tage_part %s: an override while the stream was timed", what));
+    if (count_update - updates != updates_expected)
+      miss($sformatf("tage_part %s: the model made %0d updates for the commit, not %0d", what, count_update - updates,
+                     updates_expected));
+    if (gaps > 2 * updates_expected)
+      miss($sformatf("tage_part %s: %0d cycles without a target after the commit with ifu_ready high, not %0d, so s1 was held for an update that no table taking part can take",
+                     what, gaps, 2 * updates_expected));
+    else if (gaps < 2 * updates_expected)
+      miss($sformatf("tage_part %s: %0d cycles without a target after the commit with ifu_ready high, not %0d, so the update did not hold s1 in R and W",
+                     what, gaps, 2 * updates_expected));
+  endtask
+
+  // Commits after a configuration packet that leaves the BTB, or the BTB and TAGE T1, out of the
+  // decision. No table that takes part in B's first cycle has anything to write, so no update is made.
+  task automatic test_tage_part();
+    addr_t        x = 47'h0000_0394_001d;
+    addr_t        target = x + 47'h40;
+    logic [15:0]  conditional = 16'h0008;
+    logic [127:0] t;
+    cycle_limit = cyc + 3000;
+    reset_dut(2);
+    prog = new();
+    prog.entry = x;
+    prog.regions.push_back(x);
+    exec_on = 1'b0;
+    commit_on = 1'b0;
+
+    // BTB way with bias 2, TAGE off
+    send_packet(config_packet(7'd8, 7'd16, 7'd32, 7'd64, 7'd8, 7'd16, 7'd32, 10'h3c3, 9'h000));
+    wait_handled();
+    wait (since_reset > SWEEP_LAST);
+    visit_block(x, taken_at(3, COND, target, conditional, conditional), t);
+    expect_target("tage_part: branch, new", t, 0);
+
+    // Case A, BTB off: predicted right by the base
+    tage_part_trial("case A", x, 10'h3fd, taken_at(3, COND, target, conditional, conditional), 0);
+
+    // Case B, BTB and T1 off: mispredicted by the base
+    tage_part_trial("case B", x, 10'h3f9, not_taken(x, conditional), 0);
+
+    // Control with the BTB taking part. It runs last because its update raises the bias to 3, and the
+    // block then wants no update at all.
+    tage_part_trial("BTB taking part", x, 10'h3ff, taken_at(3, COND, target, conditional, conditional), 1);
+    ready_force = -1;
+  endtask
+
   task automatic test_random();
     // Seeds pick a layout: short learnable blocks, functions on shared BTB rows, or a
     // program small enough that its taken blocks stay in the uBTB
@@ -2641,6 +2733,7 @@ module eyre_bpu_tb;
       "learn":           test_learn();
       "replay_nochange": test_replay_nochange();
       "tage_useful":     test_tage_useful();
+      "tage_part":       test_tage_part();
       "random":          test_random();
       "restart_queued":  test_restart_queued();
       "accept_override": test_accept_override();
