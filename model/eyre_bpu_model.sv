@@ -801,7 +801,7 @@ module eyre_bpu_model #(
                 for (int j = 0; j < 8; j++) first[j] = b_meta[2][8*j+7];
                 same_at_o = t && first[6:4] == y && (y == 3'd1 || y == 3'd2 || y == 3'd6 || y == 3'd7) &&
                             fe.next[14:0] == tgt[14:0];
-                if (!b_meta_valid[1]) btb_change = 1'b1;
+                if (!b_meta_valid[1]) btb_change = t;
                 else if (first[7] && first[3:0] < o) btb_change = 1'b1;
                 else if (first[7] && first[3:0] == o) btb_change = !same_at_o;
                 else btb_change = t;
