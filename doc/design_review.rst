@@ -111,10 +111,40 @@ A row marked open has no test or record yet.
    * - R19
      - Update decision, reviewed from the requirements and the specification alone. A block with a never-taken conditional at ``r = 3`` and a direct call at ``r = 9`` to a target outside its 64 KB region is mispredicted by s3 on every execution. Its commit (``o = 9``, ``t = 1``, ``y = 2``, ``M`` with bit 3, ``K = 0``) counted TAGE as able to change because ``M`` had a bit up to ``o``. The conditional's slot is unused with direction 0 and the call's way already holds type 2 and ``T[15:1]``, so the write changed nothing and s1 lost two cycles on each execution.
      - serious
-     - TAGE counts as able to change only when a taken conditional lies up to ``o``, or a conditional lies up to ``o`` and a used slot has a provider or a taken base bias. ITTAGE asks whether table ``P`` or ``P + 1`` takes part.
+     - TAGE counts as able to change only when a slot paired with a conditional of ``M`` up to ``o`` gives a write to a table that takes part (``P`` for a used slot with a provider, ``P + 1`` for a mispredicted slot). ITTAGE asks whether table ``P`` or ``P + 1`` takes part.
      - ``test=replay_nochange`` on the learn line. Learned blocks replayed before their first branch make no update (193 replays; on the release 1.0.1 RTL 175 of 175 such updates changed nothing). Far calls and jumps behind never-taken conditionals make none (150 commits; 149 updates, none changing an entry, with the first version of the TAGE clause). ``test=reset_sweep`` requires that a commit decided while every table sweeps makes no update and holds no s1 cycle.
    * - R20
      - A correctly predicted block whose first BTB hit is a conditional way of a line 2 MB away (equal address bits 20:5) at ``q = 4`` ends at a correctly predicted direct jump at ``o = 10`` with ``M = 0``. The BTB update would invalidate the way at 4, but no update is wanted, so the stale way keeps one of the row's four ways.
      - minor
      - None. An update is wanted under the same conditions as before, and the loss is in prediction accuracy only, for aliasing across megabytes of hot code.
      - No test.
+   * - R21
+     - Paired TAGE rule, reviewed from the requirements and the interface specification alone. Block ``A = 0x2000`` has an always-taken conditional at ``r = 4`` whose T2 entry holds counter 7 and useful 0 after three failed allocations of other blocks. Its correct commits want no update, so the useful field is never raised, and a fourth failed allocation replaces the entry. An ITTAGE provider with counter 3 and a cleared useful bit is the same.
+     - serious
+     - None in this change. An update is wanted under the same conditions as in release 1.0 (a misprediction or a weak counter), and training a strong provider's useful field would cost two s1 cycles for each such commit. The interface specification states the loss.
+     - No test. Listed as open.
+   * - R22
+     - The BTB sweeps after reset. A block in s1 in cycle 200 is predicted taken by a uBTB conditional, so s3 writes no word. The branch falls through, and the commit is decided in cycle 300 with the BTB taking part. The BTB counted as able to change because the s3 word was missing, but it holds no way of the block, so R and W rewrote its rows unchanged.
+     - minor
+     - Without an s3 word the BTB counts as able to change only for a taken commit, which always allocates. A not-taken commit would find a way of the block only if one was learned after the prediction, and that update is skipped (stated in the interface specification). A block that the uBTB predicts correctly during the sweep wants no update, so its BTB way is learned only after s3 first mispredicts it.
+     - The reset and random lines of the bench, which compare the ports with the reference model cycle by cycle. With the model still counting the BTB without an s3 word, six of the twelve lines mismatched on the credit return after a sweep, because the RTL made fewer updates.
+   * - R23
+     - A configuration disables T1. A conditional whose slot has ``P = 0`` and bias 1 is predicted not taken, while T1 still holds a valid entry with ``tag_1``, counter 4 and useful 0 for it. Before the taken commit, another configuration enables T1 again. The allocation in T1 writes exactly what the entry holds.
+     - minor
+     - None. The decision cannot see which tables took part in the prediction. The case is listed in the interface specification among the updates that can change nothing.
+     - No test.
+   * - R24
+     - A correctly predicted block with no branch, ``o = 15`` and ``M = 0``, has a matching not-taken conditional way with bias 0 at ``p = 3`` left by a line 2 MB away. No update is wanted, so the stale way is never invalidated and every target of the block keeps mask bit 3.
+     - minor
+     - None, as for R20. The interface specification states that a correct block with strong counters wants no update.
+     - No test.
+   * - R25
+     - A jump at ``o = 5`` predicted correctly by way 2 of its row. Before its commit another block's update allocates way 2. The commit wants no update, so the jump is not learned again until the next execution mispredicts.
+     - minor
+     - None. The interface specification states that an update can be skipped when the rows have changed since the prediction.
+     - No test.
+   * - R26
+     - "The entry's end, taken and next differ from ``o``, ``t`` and ``N``" could be read as all three differing.
+     - minor
+     - The interface specification reads "any of the entry's end, taken and next differs". The RTL and the reference model compare each field.
+     - Every bench run compares the ports with the reference model cycle by cycle.

@@ -7,20 +7,15 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ![Final database of the frozen level, run M (run L's route, flow inputs of commit ce32610, repaired by make route-fix of commit e74a6db): macros grey, flops blue, clock tree red, clock gates orange, hold delay cells green, other logic light grey; the FTQ entries stand as rows in the west strip](runs/layout.png)
 
-Training now makes a table update only when a table that takes part can change by the outcome (commit ce32610, interface specification, section Table update), so a replay of a learned block, a table being swept or a far direct branch no longer costs s1 two cycles.
-Run L rebuilt the frozen level on this RTL from an empty build folder ([runs/20-update-rule.rst](runs/20-update-rule.rst)) and missed two slew limits, each on one net.
-Run M repaired its routed database on its own extraction (`make route-fix`, now part of `make signoff`), with a second buffer for the far sinks of one clock leaf and a split of one scan-enable net ([runs/21-route-fix.rst](runs/21-route-fix.rst)).
-Its sign-off run with `--record` at commit c4a7b80 gives:
+Training makes a table update only when it is wanted and a table that takes part can change by the outcome (interface specification, section Table update).
+The current RTL (commit 20e1cd2) pairs TAGE's slots with the resolved conditionals for this decision, as the update pairs them, and counts the BTB without an s3 word only for a taken commit.
+An update is thus no longer made for a block whose slots give no write to a TAGE table that takes part, or for a not-taken block predicted while the BTB was swept.
 
-    SIGNOFF PASS eyre_bpu: 30 passed; not applicable: frozen, antenna, levels, record
-
-Run N took run M's database through the kit-update ECO ([runs/22-eco-on-run-m.rst](runs/22-eco-on-run-m.rst)), and its sign-off run with `--record` at commit a03edd7 gives:
-
-    SIGNOFF PASS eyre_bpu_eco: 31 passed; not applicable: antenna, levels, record
-
-The grid check, the ECO's targets and the scan shift on the ECO's netlist pass too, so both levels are signed off on the current RTL.
-The two sign-off runs and the own checks were run step by step on one build folder, not as one `make signoff` from an empty folder.
-Release 1.0.1 (commit c01c6ea) is the last release, signed off at both levels with the earlier update decision.
+**The current commit is not signed off.**
+Its RTL has not yet been laid out by one `make signoff` from a clean checkout, and until such a run passes at both levels the design is not signed off.
+The layout picture, the targets table, the committed views in `views/` and the sign-off records below come from runs M and N on the RTL of commit ce32610, whose update decision did not pair slots.
+Those two levels gave SIGNOFF PASS (eyre_bpu at commit c4a7b80, eyre_bpu_eco at a03edd7), but their steps were run one by one on one build folder and both sign-off runs wrote their record rows with `--record`, so neither was a `make signoff` from a clean checkout.
+Release 1.0.1 (commit c01c6ea) is the last release whose `make signoff` passed at both levels, with the earlier update decision.
 
 ## Targets and results
 
@@ -58,7 +53,7 @@ CI on a clean clone of commit 1b5ca8f with an empty HOME passed 10 of 10 steps i
 | RTL coverage, lines and branches | 90% | 100% and 100% | 100% and 100% |
 | mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 
-All 3 updates in the workload's window changed an entry. The update decision still makes updates that change nothing in the cases that the interface specification lists (a counter or useful field at its limit, rows changed since the prediction, a movable slot beyond the resolved end, a return or indirect branch that keeps its target bits).
+All 3 updates in the workload's window changed an entry. The update decision can still make updates that change nothing, in the cases listed under Open.
 
 The requirements estimated about 50,000 placed cells.
 With the uBTB at 24 entries, the end of its range nearest that figure, the frozen level holds 64,288 (run M) and the ECO 67,968 (run N).
@@ -75,7 +70,7 @@ Closed:
 - Review rows R19 and R20 of the update rule, from the requirements and the specification alone.
 - Documents: the redirect latency's condition wherever the latency is reported, s1 at 64 entries waiting until commits leave 62, the backend naming only entries accepted two or more cycles before, and the interface's gaps on branch codes 6 and 7, the ITTAGE provider, the bias of a way at `o`, the uBTB update, the allocation pointers and the cycle in which the error flag rises.
 - Run L rebuilt the frozen level on the new RTL from an empty build folder, with setup, hold, DRC, LVS, routing and IR met.
-- Run M cleared run L's two slew misses by a scripted repair of the routed database (`make route-fix`): the update state's clock leaf went from 68.7 to under 51 ps at TT, the scan-enable net from 333.4 ps to under 320 ps, and setup from +7.3 to +17.6 ps at SS and hold from +0.7 to +5.2 ps at FF. Its final database is now the frozen level's, signed off at commit c4a7b80, and its views, layout picture and record row are committed.
+- Run M cleared run L's two slew misses by a scripted repair of the routed database (`make route-fix`): the update state's clock leaf went from 68.7 to under 51 ps at TT, the scan-enable net from 333.4 ps to under 320 ps, and setup from +7.3 to +17.6 ps at SS and hold from +0.7 to +5.2 ps at FF. Its final database became the frozen level's and gave SIGNOFF PASS at commit c4a7b80, and its views, layout picture and record row are committed.
 - Run N took run M's database through the kit-update ECO with the released ECO scripts and signed it off. Its views, layout picture and record row are committed.
 - `test=reset` waited without end for a table read in a learned loop that wants no update, with 24 of seeds 1 to 200 on this RTL and with almost the same seeds on the release 1.0.1 RTL. A trial that sees no read within 300 cycles now forces a misprediction that must update, and every wait is bounded. Seeds 1 to 200 pass.
 
@@ -83,7 +78,8 @@ Open:
 - The worst signal slew of the frozen level is 318.7 ps at FF against 320 ps, on a scan-enable pin of the uBTB that the repair did not touch.
 - No `make signoff` from an empty build folder has been run on the current RTL; run L, run M and run N ran its steps one by one on one build folder.
 - The first reroute of run M lost 41 ps of setup on two nets of 80 and 97 loads that the repair had not changed; the second round buffered them, and the cause was not analysed.
-- The update decision still makes updates that change nothing where a counter is at its limit or the rows have changed since the prediction; none occurred in the workload's window.
+- The update decision sees the rows only as the prediction saw them (interface specification, section Table update). It still makes an update that changes nothing when a counter or useful field is at its limit, when the rows have changed since the prediction, when a table that did not take part in the prediction takes part in the decision, or when a return or indirect branch at the resolved end already holds its target bits. None occurred in the workload's window.
+- For the same reason it skips an update that would change a row when the rows have changed since the prediction, or when the BTB took no part in the prediction but holds a way of the block.
 - Review row R20: a correctly predicted block leaves an aliased BTB way valid, since no update is wanted for it.
 - The reroutes after a repair still visit the whole block in their first two passes ([runs/18-eco-reroute.rst](runs/18-eco-reroute.rst)).
 - The stage stamps do not see flow variables given on make's command line (for example `ABC_AREA=1`), so a build folder used for such a trial must be emptied before a normal run.
