@@ -56,7 +56,7 @@
       "+test=queue +seed=4",
       "+test=credits +seed=5",
       "+test=reset,reset_restart,reset_sweep,ubtb_size +seed=6",
-      "+test=learn,replay_nochange,tage_useful,tage_part +seed=7",
+      "+test=learn,replay_nochange,tage_useful,tage_part,btb_sweep_part +seed=7",
       "+test=random +seed=11",
       "+test=random +seed=12",
       "+test=random +seed=13",

@@ -2146,18 +2146,19 @@ module eyre_bpu_tb;
 
   // The branch at position 3 of a block entered at line position 13 of bank 1 lies in the next line,
   // at line position 0 of bank 0, so it pairs with TAGE slot 0 of half 0. The BTB learns it with TAGE
-  // off, so no TAGE entry matches it and its bias of 2 predicts it taken. With ifu_ready held high s1
-  // runs one block ahead of fetch, and each cycle in which an update holds s1 is a cycle without a
-  // target.
-  task automatic tage_part_trial(string what, addr_t x, logic [9:0] enables, outcome_t out, int updates_expected);
+  // off, so no TAGE entry matches it and its bias of 2 predicts it taken. The uBTB learns it as well
+  // and offers it taken before s3 looks. With ifu_ready held high s1 runs one block ahead of fetch,
+  // and each cycle in which an update holds s1 is a cycle without a target.
+  task automatic tage_part_trial(string what, addr_t x, logic [9:0] prediction_enables, logic [9:0] enables,
+                                 outcome_t out, int updates_expected);
     addr_t  target = x + 47'h40;
     longint deadline = cyc + 600;
     int     updates, overrides;
     int     gaps = 0;
     held_t  h;
 
-    // Prediction with every table taking part
-    send_packet(default_config());
+    // Prediction
+    send_packet(config_packet(7'd8, 7'd16, 7'd32, 7'd64, 7'd8, 7'd16, 7'd32, prediction_enables, 9'h000));
     wait_handled();
     ready_force = 0;
     ask_restart(RESTART, x, -1, -1, 1'b1);
@@ -2170,9 +2171,9 @@ module eyre_bpu_tb;
       return;
     end
     h = held[0];
-    if (h.start != x || !h.taken || h.end_pos != 4'd3 || h.next != target)
-      miss($sformatf("tage_part %s: block %h offered at %h taken %b end %0d next %h, not taken at 3 to %h", what, x,
-                     h.start, h.taken, h.end_pos, h.next, target));
+    if (h.start != x || h.source != 2'd1 || !h.taken || h.end_pos != 4'd3 || h.next != target)
+      miss($sformatf("tage_part %s: block %h offered at %h source %0d taken %b end %0d next %h, not from the uBTB taken at 3 to %h",
+                     what, x, h.start, h.source, h.taken, h.end_pos, h.next, target));
     cycles(2);
     updates = count_update;
     overrides = count_s3_override + count_s4_override;
@@ -2203,13 +2204,14 @@ module eyre_bpu_tb;
   endtask
 
   // Commits after a configuration packet that leaves the BTB, or the BTB and TAGE T1, out of the
-  // decision. No table that takes part in B's first cycle has anything to write, so no update is made.
+  // decision, and one predicted with the BTB off and decided with it on. No table that takes part in
+  // B's first cycle has anything to write, so no update is made.
   task automatic test_tage_part();
     addr_t        x = 47'h0000_0394_001d;
     addr_t        target = x + 47'h40;
     logic [15:0]  conditional = 16'h0008;
     logic [127:0] t;
-    cycle_limit = cyc + 3000;
+    cycle_limit = cyc + 4000;
     reset_dut(2);
     prog = new();
     prog.entry = x;
@@ -2225,14 +2227,112 @@ module eyre_bpu_tb;
     expect_target("tage_part: branch, new", t, 0);
 
     // Case A, BTB off: predicted right by the base
-    tage_part_trial("case A", x, 10'h3fd, taken_at(3, COND, target, conditional, conditional), 0);
+    tage_part_trial("case A", x, 10'h3ff, 10'h3fd, taken_at(3, COND, target, conditional, conditional), 0);
 
     // Case B, BTB and T1 off: mispredicted by the base
-    tage_part_trial("case B", x, 10'h3f9, not_taken(x, conditional), 0);
+    tage_part_trial("case B", x, 10'h3ff, 10'h3f9, not_taken(x, conditional), 0);
 
-    // Control with the BTB taking part. It runs last because its update raises the bias to 3, and the
-    // block then wants no update at all.
-    tage_part_trial("BTB taking part", x, 10'h3ff, taken_at(3, COND, target, conditional, conditional), 1);
+    // Control with the BTB taking part. It runs after cases A and B because its update raises the bias
+    // to 3, and the block then wants no update for a taken commit.
+    tage_part_trial("BTB taking part", x, 10'h3ff, 10'h3ff, taken_at(3, COND, target, conditional, conditional), 1);
+
+    // Case C, BTB off at the prediction and on at the decision. With no s3 word TAGE cannot change and
+    // the BTB can only for a taken commit, so the uBTB's taken conditional that falls through makes no
+    // update.
+    tage_part_trial("case C", x, 10'h3fd, 10'h3ff, not_taken(x, conditional), 0);
+
+    // Control for case C, taken at a jump after the conditional. The BTB allocates the jump.
+    tage_part_trial("case C taken", x, 10'h3fd, 10'h3ff, taken_at(9, JUMP, x + 47'h200, conditional), 1);
+    ready_force = -1;
+  endtask
+
+  // The BTB invalidation starts a sweep of 256 cycles, and the block is predicted in it, so s3 writes no
+  // word for it. The commit goes out once the sweep is over, with ifu_ready low and the queue full, so
+  // a hold of s1 cannot show. Its credit is paid TRAIN_DECIDE + 1 cycles after the send when the packet
+  // is popped at the decision, and two cycles later when R and W follow.
+  task automatic btb_sweep_trial(string what, addr_t x, outcome_t out, int updates_expected);
+    addr_t  target = x + 47'h40;
+    longint deadline = cyc + 800;
+    longint sweep_end;
+    int     credit_cycle = -1;
+    int     updates, overrides;
+    held_t  h;
+
+    // Prediction in the sweep
+    send_packet(default_config(9'h002));
+    wait_handled();
+    sweep_end = cyc + 256;
+    overrides = count_s3_override + count_s4_override;
+    ready_force = 0;
+    ask_restart(RESTART, x, -1, -1, 1'b1);
+    while ((req_valid || wait_squash) && cyc < deadline) @(posedge clk);
+    ready_force = 1;
+    while (held.size() == 0 && cyc < deadline) @(posedge clk);
+    ready_force = 0;
+    if (held.size() == 0) begin
+      miss($sformatf("btb_sweep_part %s: block %h not accepted after its restart", what, x));
+      return;
+    end
+    h = held[0];
+    if (h.accept_cycle >= sweep_end)
+      miss($sformatf("btb_sweep_part %s: block %h accepted in cycle %0d, after the sweep", what, x, h.accept_cycle));
+    if (h.start != x || h.source != 2'd1 || !h.taken || h.end_pos != 4'd3 || h.next != target)
+      miss($sformatf("btb_sweep_part %s: block %h offered at %h source %0d taken %b end %0d next %h, not from the uBTB taken at 3 to %h",
+                     what, x, h.start, h.source, h.taken, h.end_pos, h.next, target));
+
+    // Commit after the sweep
+    while (cyc < sweep_end + 8) @(posedge clk);
+    updates = count_update;
+    commit_through(h.idx, out);
+    for (int n = 0; n < 16 && credit_cycle < 0; n++) begin
+      @(negedge clk);
+      if (dut_be_credit) credit_cycle = n;
+    end
+    cycles(2);
+
+    // Checks
+    if (pkt_q.size() > 0 || credits + credits_lost != 8)
+      miss($sformatf("btb_sweep_part %s: commit not handled within 16 cycles", what));
+    if (count_s3_override + count_s4_override != overrides)
+      miss($sformatf("btb_sweep_part %s: an override, so the BTB took part in the prediction", what));
+    if (count_update - updates != updates_expected)
+      miss($sformatf("btb_sweep_part %s: the model made %0d updates for the commit, not %0d", what,
+                     count_update - updates, updates_expected));
+    if (credit_cycle != TRAIN_DECIDE + 1 + 2 * updates_expected)
+      miss($sformatf("btb_sweep_part %s: credit %0d cycles after the commit, not %0d, so %0s", what, credit_cycle,
+                     TRAIN_DECIDE + 1 + 2 * updates_expected,
+                     updates_expected ? "the update did not run R and W" : "an update was made that no table taking part can take"));
+  endtask
+
+  // Commits of blocks that the uBTB predicted while the BTB swept, decided after the sweep. Neither the
+  // BTB nor TAGE has an s3 word to judge by, so only a taken commit counts the BTB as able to change.
+  task automatic test_btb_sweep_part();
+    addr_t        x = 47'h0000_0396_001d;
+    logic [15:0]  conditional = 16'h0008;
+    logic [127:0] t;
+    cycle_limit = cyc + 3000;
+
+    // Blocks that an earlier test left accepted are still held until the reset, so nothing may
+    // execute them in the cycles before it.
+    exec_on = 1'b0;
+    commit_on = 1'b0;
+    reset_dut(2);
+    prog = new();
+    prog.entry = x;
+    prog.regions.push_back(x);
+
+    // uBTB entry with counter 3, every other table off
+    send_packet(config_packet(7'd8, 7'd16, 7'd32, 7'd64, 7'd8, 7'd16, 7'd32, 10'h001, 9'h000));
+    wait_handled();
+    visit_block(x, taken_at(3, COND, x + 47'h40, conditional, conditional), t);
+    visit_block(x, taken_at(3, COND, x + 47'h40, conditional, conditional), t);
+    expect_target("btb_sweep_part: branch from the uBTB", t, 1, x + 47'h40, 3);
+
+    // Predicted taken, falls through
+    btb_sweep_trial("case D", x, not_taken(x, conditional), 0);
+
+    // Predicted taken, taken at a jump after it
+    btb_sweep_trial("case D taken", x, taken_at(9, JUMP, x + 47'h200, conditional), 1);
     ready_force = -1;
   endtask
 
@@ -2734,6 +2834,7 @@ module eyre_bpu_tb;
       "replay_nochange": test_replay_nochange();
       "tage_useful":     test_tage_useful();
       "tage_part":       test_tage_part();
+      "btb_sweep_part":  test_btb_sweep_part();
       "random":          test_random();
       "restart_queued":  test_restart_queued();
       "accept_override": test_accept_override();
