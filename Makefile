@@ -307,12 +307,13 @@ signoff-status:
 # REPAIR OF THE FROZEN ROUTE
 # A second repair on the routed frozen database, on its own extraction: clock leaves over the clock slew
 # limit get a second buffer at their sinks beyond FIX_CLOCK_RADIUS um, nets over the slew limit are
-# split, and what changed is rerouted (flow/route_fix.tcl). It writes the flow variant route_fix, from
+# split, an input port that meets logic without a buffer gets one, and what changed is rerouted
+# (flow/route_fix.tcl). It writes the flow variant route_fix, from
 # which the final report and the GDS are written as for the ECO. Its final database is the frozen level's.
 FIX_DIR = build/fix
 FIX_FINAL = $(FIX_DIR)/flow/results/asap7/eyre_bpu/route_fix
 FIX_SETTINGS = FIX_ROUNDS=2 FIX_CLOCK_SLEW=58 FIX_CLOCK_RADIUS=30 FIX_SLEW_MARGIN=15 FIX_CAP_MARGIN=10 FIX_SETUP_MARGIN=5 \
-	FIX_HOLD_MARGIN=5
+	FIX_HOLD_MARGIN=5 FIX_PORT_BUFFER=BUFx4_ASAP7_75t_L
 FIX_ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(abspath $(FIX_DIR)/flow) NUM_CORES=$(ROUTE_THREADS) FLOW_VARIANT=route_fix \
 	DONT_USE_CELLS='DFFHQx4_ASAP7_75t_* HB*_ASAP7_75t_*'

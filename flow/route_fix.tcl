@@ -5,7 +5,8 @@
 # thirteen of its sinks, came out at 68.7 ps at TT against the 60 ps limit. This step starts from the
 # routed database, extracts it, gives each clock leaf over the limit a second buffer at its far sinks,
 # splits every net over the signal slew limit, repairs, reroutes what it touched and extracts again
-# (flow/split_nets.tcl has both splits). It writes 6_1_fill.odb of its own flow variant.
+# (flow/split_nets.tcl has both splits). An input port that meets logic without a buffer gets one first.
+# It writes 6_1_fill.odb of its own flow variant.
 source $::env(EYRE_ECO_DIR)/eco_util.tcl
 source $::env(EYRE_FLOW_DIR)/split_nets.tcl
 
@@ -23,12 +24,53 @@ extract $rules $::env(ECO_DIR)/fix_0.spef
 report_state "routed: extracted"
 step_done extraction
 
+# INPUT PORTS WITHOUT A BUFFER
+# buffer_ports runs before the scan chains exist, so a scan input whose first flop needed no hold cell
+# meets that flop's SI pin directly (scan_in[6] and scan_in[7] in run O). Such a port gets a buffer at
+# its pin, which keeps the port's load to one small input and the path inside the block.
+proc bare_input_ports {} {
+  set ports {}
+  foreach port [all_inputs -no_clocks] {
+    set net [[ord::get_db_block] findNet [get_full_name $port]]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![string match BUF* $master] && ![string match HB* $master]} {
+        lappend ports [get_full_name $port]
+        break
+      }
+    }
+  }
+  return $ports
+}
+
+proc buffer_bare_inputs {ports buffer_cell} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set count 0
+  foreach name $ports {
+    set box [lindex [[lindex [[$block findBTerm $name] getBPins] 0] getBoxes] 0]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    set loads [get_pins -of_objects [get_nets $name] -filter "direction==input"]
+    insert_buffer -buffer_cell $buffer_cell -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name port_buffer_$count -net_name port_buffer_net_$count
+    puts "PORT BUFFER $name: [llength $loads] loads"
+    incr count
+  }
+  return $count
+}
+
+set bare_ports [bare_input_ports]
+puts "ROUTE FIX input ports without a buffer: $bare_ports"
+
 proc clean {} {
   return [expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && [sta::max_slew_violation_count] == 0 &&
     [sta::max_capacitance_violation_count] == 0 && [dict size [slow_clock_nets $::env(FIX_CLOCK_SLEW) typical]] == 0}]
 }
 
-for {set round 1} {$round <= $::env(FIX_ROUNDS) && ![clean]} {incr round} {
+for {set round 1} {$round <= $::env(FIX_ROUNDS) && (![clean] || ($round == 1 && [llength $bare_ports] > 0))} {incr round} {
   remove_fillers
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
@@ -36,6 +78,9 @@ for {set round 1} {$round <= $::env(FIX_ROUNDS) && ![clean]} {incr round} {
   }
   set reference [snapshot $block]
   global_route -start_incremental
+  if {$round == 1} {
+    buffer_bare_inputs $bare_ports $::env(FIX_PORT_BUFFER)
+  }
   split_slow_clock_leaves $::env(FIX_CLOCK_SLEW) typical $::env(FIX_CLOCK_RADIUS)
   # The split comes before any other repair, while every net over the limit keeps its extracted parasitics.
   split_slow_nets $::env(EYRE_SPLIT_GROUP) $::env(EYRE_SPLIT_BUFFER)
