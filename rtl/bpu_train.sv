@@ -208,6 +208,8 @@ module bpu_train
   logic [7:0]       slot_write;
   logic [7:0]       provider_part;                // by provider P, table P
   logic [7:0]       allocate_part;                // by provider P, table P + 1
+  logic [7:0]       slot_provider_part;
+  logic [7:0]       slot_allocate_part;
   logic [7:0][4:0]  slot_state_next;
 
   for (genvar r = 0; r < 16; r++) begin : g_position
@@ -231,13 +233,12 @@ module bpu_train
   assign provider_part = {3'b000, tage_enable, 1'b0};
   assign allocate_part = {4'b0000, tage_enable};
 
-  always_comb begin
-    for (int j = 0; j < 8; j++) begin
-      slot_state_next[j] = {(meta3[8*j+1 +: 3] != 3'd0) ? meta3[8*j+6] : meta3[8*j+5], meta3[8*j +: 4]};
-      decide_mispredicted[j] = meta3[8*j] ? (slot_state_next[j][4] != decide_direction[j]) : decide_direction[j];
-      slot_write[j] = decide_paired[j] & ((meta3[8*j] & provider_part[meta3[8*j+1 +: 3]]) |
-                                          (decide_mispredicted[j] & allocate_part[meta3[8*j+1 +: 3]]));
-    end
+  for (genvar j = 0; j < 8; j++) begin : g_slot_write
+    assign slot_state_next[j] = {(meta3[8*j+1 +: 3] != 3'd0) ? meta3[8*j+6] : meta3[8*j+5], meta3[8*j +: 4]};
+    assign slot_provider_part[j] = provider_part[meta3[8*j+1 +: 3]];
+    assign slot_allocate_part[j] = allocate_part[meta3[8*j+1 +: 3]];
+    assign decide_mispredicted[j] = meta3[8*j] ? (slot_state_next[j][4] != decide_direction[j]) : decide_direction[j];
+    assign slot_write[j] = decide_paired[j] & ((meta3[8*j] & slot_provider_part[j]) | (decide_mispredicted[j] & slot_allocate_part[j]));
   end
 
   assign tage_change = meta_s2_valid & meta_s3_valid & (|slot_write);
