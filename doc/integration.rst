@@ -321,7 +321,7 @@ Known limits
 
 * The macros' Liberty views are typical-only. Their instances carry a 10% derate, and figures that depend on them (macro paths, macro power and the IR drop around the macros) are estimates.
 * Figures that the core computes from the LEF abstract and the Liberty model are estimates. Flat timing with the block's netlist and SPEF is the reference.
-* The frozen views in ``views/eyre_bpu`` are written from run M's final database and the ECO's views in ``views/eyre_bpu_eco`` from run N's, on the RTL of commit ce32610. The current RTL changes only training's update decision and has not yet been laid out, so the current commit is not signed off, and these views stand until one ``make signoff`` from a clean checkout passes at both levels.
+* The frozen views in ``views/eyre_bpu`` are written from run M's final database and the ECO's views in ``views/eyre_bpu_eco`` from run N's, on the RTL of commit ce32610. The current RTL changes only training's update decision and has not yet been laid out to a signed-off database, so the current commit is not signed off, and these views stand until one ``make signoff`` from a clean checkout passes at both levels.
 * The ECO database carries no banned cell and keeps the frozen outline, pins, macro placement and power grid, so it can replace the frozen block in place.
 * The ECO's views are extracted with the updated rules (10% more capacitance on M1 to M7), and the frozen database's views with the kit's installed rules. The chip must time the block with the rules of the kit that it is built with.
 * A redirect that keeps 64 entries gets its first target only after commits leave 62 entries, so the backend sees a longer latency than 5 cycles there.

@@ -51,7 +51,7 @@ A commit update takes two cycles of the single-port tables (read, then write), a
 An update is made only when it is wanted (a mispredicted block or a weak counter) and a table that takes part can change by the outcome.
 Training decides this in one cycle from the meta words, the FTQ fields and the tables' participation, as the interface specification gives it in section Table update.
 The s3 meta word carries the block's first BTB hit for this purpose, and TAGE's slots are paired with the resolved branches as the update pairs them, so a learned block replayed before its first branch, a table being swept and a far direct jump or call whose way already holds its target bits cost no cycle.
-The test sees the rows as the prediction saw them, so an update can still leave every row as it read it. This happens when a counter or useful field is at its limit, when a row has changed since the prediction, and when a return or indirect branch keeps its target bits.
+The test sees the rows as the prediction saw them, so an update can still leave every row as it read it. This happens when a counter or useful field is at its limit, when a row has changed since the prediction, when a table that took no part in the prediction takes part in the decision, and when a return or indirect branch keeps its target bits.
 The workload test counts the updates whose write changed a row or an allocation pointer and measures ``fetch_rate = targets / (cycles - 2 * updates_changed)``, which must be at least 0.99.
 
 Units

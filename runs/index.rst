@@ -288,3 +288,21 @@ The layout picture ``layout.png`` is written by ``make picture`` from the newest
      - 0 at global route
      - 0 router violations after both routes; sign-off DRC pass
      - 67,968 after the ECO (estimate 65,700); 0 banned left
+   * - `run O: the paired update rule <23-paired-rule.rst>`_
+     - 20e1cd2, 20e1cd2 (sign-off at 89ba110)
+     - make signoff from an empty build folder, stopped in the ECO's second route; frozen sign-off FAIL on port buffers, the planted-fault check and the committed views
+     - +22.6 at SS at sign-off
+     - 0
+     - +0.1 ps at SS, +0.3 ps at FF at sign-off
+     - 0 at global route
+     - 0 router violations; sign-off DRC pass
+     - 63,748 frozen (estimate 62,500)
+   * - `run P: the mended commit <23-paired-rule.rst>`_
+     - 261fd70, 261fd70
+     - make signoff from an empty build folder, in progress
+     - not reached yet
+     - not reached yet
+     - not reached yet
+     - not reached yet
+     - not reached yet
+     - not reached yet

@@ -1,0 +1,144 @@
+Run O: the paired update rule, make signoff from a clean checkout
+=================================================================
+
+Run O is ``make signoff`` from a clean clone of commit 20e1cd2 with its own empty build folder, the first layout of the RTL whose update decision pairs TAGE's slots.
+It was stopped in the ECO's second route after a sign-off run of its frozen level failed, and run P started again from an empty build folder on the mended commit.
+
+Cause
+-----
+
+The update decision counted TAGE as able to change when ``M`` and ``K`` shared a bit up to ``o``, or when ``M`` had a bit up to ``o`` and some used slot could move.
+It did not ask whether the slot paired with that conditional gives a write to a table that takes part.
+While the BTB takes part this does not matter, but after a configuration packet that turns the BTB off, a block predicted with the BTB made an update in which no table wrote anything.
+Example: the BTB holds a conditional way with bias 2 at position 3 and no TAGE entry matches, the BTB is turned off, and the commit is ``o = 3``, ``t = 1``, ``M = K`` = bit 3. The slot was used with provider 0 and predicted taken, so TAGE has neither a provider to train nor a misprediction to allocate, and R and W cost two s1 cycles for nothing.
+A review of the changed rule from the requirements and the interface specification alone (rows R21 to R26 of the review table) found a second case of the same kind: a block predicted while the BTB was swept has no s3 word, and its not-taken commit counted the BTB as able to change although the BTB holds no way of it.
+
+Fix
+---
+
+Stage B pairs TAGE's slots with the resolved conditionals in its first cycle, from ``A[5:1]`` of the s1 word and ``M``, ``K`` and ``o`` of the packet, as the TAGE update pairs them.
+A slot gives a write to table ``P`` when it was used with ``P`` not 0, and to table ``P + 1`` when it was mispredicted and ``P < 4``. TAGE can change only when such a table takes part.
+The pairing and the directions are kept in the update state for W, which no longer pairs the slots itself.
+Without an s3 word the BTB counts as able to change only for a taken commit, which always allocates.
+The interface specification (section Table update) gives both rules and lists the cases that can still make an update that changes nothing, or skip one that would change a row.
+The reference model follows both rules.
+
+.. code-block:: text
+
+   test tage_part, seed 7 line, RTL of commit 46a4bda (before the change)
+   MISS tage_part case A: 2 cycles without a target after the commit with ifu_ready high, not 0, so s1 was held for an update that no table taking part can take
+   MISS tage_part case B: 2 cycles without a target after the commit with ifu_ready high, not 0, so s1 was held for an update that no table taking part can take
+   BENCH FAIL 43 port mismatches, first in cycle 299
+
+   the same line, RTL of commit 20e1cd2 and the reference model with both rules
+   BENCH PASS
+
+Test ``tage_part`` also predicts a block with the BTB off and decides its not-taken commit with the BTB on (case C), and test ``btb_sweep_part`` predicts one during a BTB sweep and decides it after the sweep (case D). Neither may update, and a taken control of each must.
+With the former rule for a missing s3 word in the RTL and the model:
+
+.. code-block:: text
+
+   MISS tage_part case C: the model made 1 updates for the commit, not 0
+   MISS tage_part case C: 2 cycles without a target after the commit with ifu_ready high, not 0, so s1 was held for an update that no table taking part can take
+   MISS btb_sweep_part case D: the model made 1 updates for the commit, not 0
+   MISS btb_sweep_part case D: credit 6 cycles after the commit, not 4, so an update was made that no table taking part can take
+
+With the model counting the BTB without an s3 word as before, six of the twelve bench lines mismatched on the RTL of commit 20e1cd2, each on a credit that the RTL returned early because it made no update, so the reset and random lines exercise the second rule as well.
+The workload window is unchanged: 556 cycles, 550 targets and 3 updates, all 3 of which changed an entry.
+None of the 50 mutants that the sign-off draws lands on the rule for a missing s3 word, so the mutant score says nothing about it. Cases C and D are its evidence.
+
+The flow
+--------
+
+Stage times on this machine, with nothing else running until the ECO's route:
+
+.. code-block:: text
+
+   synthesis                       2 min 37 s
+   floorplan                       1 min 47 s
+   placement with repair          14 min 50 s
+   clock tree                      3 min 52 s
+   global route with repair        9 min 25 s
+   route stage in all              1 h 37 min, 15 threads
+   finish                          6 min 20 s
+   make route-fix                  1 min 30 s; no clock leaf over 58 ps and no net over the slew limit, so nothing was rerouted
+   ECO edit                        4 min
+   ECO detailed route              65 min, 32.2 GB
+
+   4_1_cts     worst slack max 1.83    worst slack min 5.01
+   5_1_grt     worst slack max 20.54   worst slack min 5.08
+   5_2_route   0 violations, wire length 533,833 um
+
+   ECO TIMING routed: extracted
+   ECO TIMING slow  setup WNS     22.6 TNS        0.0  hold WNS    10.2 TNS      0.0
+   ECO TIMING typical setup WNS    209.2 TNS        0.0  hold WNS    11.6 TNS      0.0
+   ECO TIMING fast  setup WNS    305.7 TNS        0.0  hold WNS     0.3 TNS      0.0
+   ECO TIMING slew violations 0, capacitance violations 0
+
+The route's own repair already kept every net below the slew limit and every clock leaf below 58 ps, so ``make route-fix`` found nothing to do and its final database is the route's with a new extraction.
+
+Sign-off of the frozen level
+----------------------------
+
+While the ECO routed, ``make views`` and ``signoff run signoff/eyre_bpu.toml --record -j 4 --out build/so_frozen`` ran on the frozen level's final database (SHA-256 a2d742b7...), at commit 89ba110, whose flow inputs are those of 20e1cd2:
+
+.. code-block:: text
+
+   SIGNOFF FAIL eyre_bpu (not signed off): 27 passed; failed: electrical, rebuilt, faults; not applicable: frozen, antenna, levels, record
+   fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_in[6], scan_in[7]
+   error credit_count_without_reset: the command fails without the fault: rtl/bpu_train.sv:237: error: A reference to a net or variable (`j') is not allowed in a constant expression.
+   rebuilt: 0 of 6 items passed (the committed views were run M's)
+
+Three faults, each with its fix:
+
+* ``buffer_ports`` runs before the scan chains are stitched, when the scan inputs drive nothing, so they get no buffer, and the stitch connects each chain's first SI pin to its port. The check passed in the earlier runs, so a cell stood between every scan input and its first flop there. In run O hold cells stand in front of six chains, but the first flops of chains 6 and 7 needed none, so those ports met an SI pin directly. ``make route-fix`` now gives every input port that meets logic without a buffer a BUFx4 at its pin and reroutes it (commit 84757c2).
+* Icarus Verilog rejects a loop variable in an index inside an index, ``provider_part[meta3[8*j+1 +: 3]]``, so ``make check-fourstate`` and the planted-fault check could not elaborate the RTL. The slot terms are now built in a generate loop with the same logic (commit 261fd70). Verilator, Yosys and the equivalence check had accepted it. The four-state simulation passes again.
+* The rebuilt check compares the committed views with the ones just built, and these were run M's. It passes only once the views of the final database are committed.
+
+Every other check passed. Its record rows were not committed, since the layout is rebuilt.
+
+.. list-table:: Frozen level, run M (release RTL with the earlier decision, repaired) against run O
+   :header-rows: 1
+
+   * - figure
+     - run M
+     - run O
+   * - setup at SS
+     - +17.6 ps
+     - +22.6 ps (meta word to a uBTB field gate)
+   * - hold at SS, TT and FF
+     - +12.3, +11.3 and +5.2 ps
+     - +0.1, +3.2 and +0.3 ps (east redirect inputs to their port registers)
+   * - port-register skew at SS
+     - 39.6 ps
+     - 31.2 ps
+   * - clock slew at TT
+     - 51.0 ps
+     - 52.3 ps
+   * - signal slew, worst
+     - 318.7 ps at FF
+     - 313.4 ps at FF
+   * - capacitance, worst
+     - 20.0 fF
+     - 19.4 fF of 23.0
+   * - IR drop, VDD and VSS
+     - 2.52% and 2.34%
+     - 2.53% and 2.34%
+   * - power at TT on the workload
+     - 148.7 mW
+     - 149.9 mW
+   * - placed cells
+     - 64,288
+     - 63,748
+   * - wire length
+     - 562,206 um
+     - 533,834 um
+   * - DRC, LVS, routing
+     - pass
+     - pass
+
+Run P
+-----
+
+Run P is ``make signoff`` from a clean clone of commit 261fd70 with its own empty build folder, started at 15:27.
+The hold figures of run O rest on the route's own hold repair. The route repair's first round, which the port buffers now start, repairs hold to a 5 ps margin, and on run O's database it reached +5.0 ps at FF before its reroute, when that run was stopped.

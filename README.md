@@ -8,11 +8,13 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 ![Final database of the frozen level, run M (run L's route, flow inputs of commit ce32610, repaired by make route-fix of commit e74a6db): macros grey, flops blue, clock tree red, clock gates orange, hold delay cells green, other logic light grey; the FTQ entries stand as rows in the west strip](runs/layout.png)
 
 Training makes a table update only when it is wanted and a table that takes part can change by the outcome (interface specification, section Table update).
-The current RTL (commit 20e1cd2) pairs TAGE's slots with the resolved conditionals for this decision, as the update pairs them, and counts the BTB without an s3 word only for a taken commit.
+The current RTL (commit 261fd70) pairs TAGE's slots with the resolved conditionals for this decision, as the update pairs them, and counts the BTB without an s3 word only for a taken commit.
 An update is thus no longer made for a block whose slots give no write to a TAGE table that takes part, or for a not-taken block predicted while the BTB was swept.
 
 **The current commit is not signed off.**
 Its RTL has not yet been laid out by one `make signoff` from a clean checkout, and until such a run passes at both levels the design is not signed off.
+Run O, a `make signoff` from a clean checkout of the first version of this RTL, failed the frozen level's sign-off on two scan inputs without a port buffer, on an RTL line that Icarus could not elaborate and on the committed views, which were run M's. Every other check passed ([runs/23-paired-rule.rst](runs/23-paired-rule.rst)).
+The first two are mended, and run P, a `make signoff` from a clean checkout of commit 261fd70 with an empty build folder, had not finished its detailed route when this README was written.
 The layout picture, the targets table, the committed views in `views/` and the sign-off records below come from runs M and N on the RTL of commit ce32610, whose update decision did not pair slots.
 Those two levels gave SIGNOFF PASS (eyre_bpu at commit c4a7b80, eyre_bpu_eco at a03edd7), but their steps were run one by one on one build folder and both sign-off runs wrote their record rows with `--record`, so neither was a `make signoff` from a clean checkout.
 Release 1.0.1 (commit c01c6ea) is the last release whose `make signoff` passed at both levels, with the earlier update decision.
@@ -64,6 +66,9 @@ Starting utilization is 54.3% (run L), above 53%, because the FTQ select tree gr
 ## Since release 1.0.1
 
 Closed:
+- Training's update decision pairs TAGE's slots with the resolved conditionals, as the update pairs them, and counts TAGE as able to change only when a paired slot gives a write to a table that takes part. Without an s3 word it counts the BTB only for a taken commit. The interface specification (section Table update) and the reference model give both rules and list the cases that can still change nothing.
+- New tests: `tage_part` (a block predicted with the BTB, decided after a configuration that turns the BTB off, and then the BTB and T1; a block predicted with the BTB off and decided with it on) and `btb_sweep_part` (a block predicted during a BTB sweep and decided after it), each with a taken control that must update. Both fail on the former rules. The bench keeps 12 runs, all passing, and mutants (30 of 30, 20 of 20 in control) and coverage (100% of lines and branches) pass with them.
+- Review rows R21 to R26 of the paired rule, from the requirements and the interface specification alone.
 - Training's update decision restores the requirement that an update is made only when an entry changes, as far as the meta words, the FTQ fields and the tables' participation can tell. The s3 meta word carries the block's first BTB hit for it, the reference model follows the rule, and the interface specification gives it in section Table update with the cases it cannot decide.
 - The throughput goal deducts only the updates that changed an entry, and the workload prints `FIGURE updates_changed` (3 of 3 in its window).
 - New tests: `replay_nochange` (learned blocks replayed before their first branch, 175 of 175 updates changing nothing on the release 1.0.1 RTL and none made now; far calls and jumps behind never-taken conditionals, no update), `tage_useful` (a TAGE entry's useful decrement, which the fewer updates left to a mutant), and `reset_sweep` and `restart_queued` timed for the decision on the tables that take part. The bench keeps 12 runs, all passing.
@@ -76,7 +81,8 @@ Closed:
 
 Open:
 - The worst signal slew of the frozen level is 318.7 ps at FF against 320 ps, on a scan-enable pin of the uBTB that the repair did not touch.
-- No `make signoff` from an empty build folder has been run on the current RTL; run L, run M and run N ran its steps one by one on one build folder.
+- The current commit is not signed off. Run P, `make signoff` from a clean checkout of commit 261fd70, has not finished, and until it passes at both levels the figures above are runs M and N's on the earlier RTL.
+- Run O's frozen level held hold at +0.1 ps at SS and +0.3 ps at FF on the east redirect inputs after the route's own repair. The route repair's round, which the port buffers now start, repairs hold to a 5 ps margin, but no finished run shows it yet.
 - The first reroute of run M lost 41 ps of setup on two nets of 80 and 97 loads that the repair had not changed; the second round buffered them, and the cause was not analysed.
 - The update decision sees the rows only as the prediction saw them (interface specification, section Table update). It still makes an update that changes nothing when a counter or useful field is at its limit, when the rows have changed since the prediction, when a table that did not take part in the prediction takes part in the decision, or when a return or indirect branch at the resolved end already holds its target bits. None occurred in the workload's window.
 - For the same reason it skips an update that would change a row when the rows have changed since the prediction, or when the BTB took no part in the prediction but holds a way of the block.
@@ -85,7 +91,7 @@ Open:
 - The stage stamps do not see flow variables given on make's command line (for example `ABC_AREA=1`), so a build folder used for such a trial must be emptied before a normal run.
 - Every `make signoff` repeats the GDS merge of the finish, which writes the GDS with a new date, so the frozen level's views are written again.
 - The SDC that the ECO's repair writes lists the macro derates in an order that changes from run to run, and the rebuilt check compares the SDC views line for line.
-- From an empty build folder the frozen flow takes about 2 h 35 min on this machine (run L), its route repair 1 h 35 min more (run M), and the ECO about 2 h 50 min more (run N, which shared the machine with other runs).
+- From an empty build folder the frozen flow takes about 2 h 25 min on this machine with nothing else running (run O, of which 1 h 37 min is the detailed route), and the ECO's edit and first route about 70 min more. The route repair took 1 h 35 min in run M, and in run O, where it had nothing to do, 2 min.
 
 ## Release 1.0.1
 
