@@ -26,7 +26,7 @@ The ECO's figures come from run N's final database (SHA-256 fc020a73...), the ki
 Both are timed by `signoff` at SS, TT and FF with 5% OCV, 35 ps of setup and 8 ps of hold uncertainty, the ECO with the updated extraction rules.
 Timing, power and IR figures rest on the macros' typical-only views (derated by 10%) and are estimates in that respect.
 The function figures (fetch rate, latency, penalties, coverage, mutants) are those of the current testbench on the current RTL.
-CI on a clean clone of commit 1b5ca8f with an empty HOME passed 10 of 10 steps in 14 minutes (`.ci/run`); the commits after it change the README only.
+CI on a clean clone of commit 261fd70 with an empty HOME passed 10 of 10 steps in about 19 minutes beside run P (`.ci/run`). The commits after it change the documents and run records only.
 
 | target | specification | frozen level, run M | kit-update ECO, run N |
 |---|---|---|---|
