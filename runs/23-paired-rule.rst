@@ -142,3 +142,11 @@ Run P
 
 Run P is ``make signoff`` from a clean clone of commit 261fd70 with its own empty build folder, started at 15:27.
 The hold figures of run O rest on the route's own hold repair. The route repair's first round, which the port buffers now start, repairs hold to a 5 ps margin, and on run O's database it reached +5.0 ps at FF before its reroute, when that run was stopped.
+
+.. code-block:: text
+
+   4_1_cts     worst slack max 0.14    worst slack min 5.01
+   5_1_grt     worst slack max -17.84  worst slack min 5.02   (2 endpoints, worst u_train.b_next_differs)
+
+The global route of run P misses setup by 17.8 ps on two endpoints of training's compare in stage A, the path that was worst in release 1.0, where run O met +20.5 ps. The RTL of the two runs differs only in how the slot terms are written, which gives synthesis another netlist.
+Run L started its detailed route at -11.6 ps and the repair on the extracted route closed it at +7.3 ps, so run P went on to its detailed route, which had not finished when this record was written.
