@@ -126,7 +126,7 @@ A row marked open has no test or record yet.
    * - R22
      - The BTB sweeps after reset. A block in s1 in cycle 200 is predicted taken by a uBTB conditional, so s3 writes no word. The branch falls through, and the commit is decided in cycle 300 with the BTB taking part. The BTB counted as able to change because the s3 word was missing, but it holds no way of the block, so R and W rewrote its rows unchanged.
      - minor
-     - Without an s3 word the BTB counts as able to change only for a taken commit, which always allocates. A not-taken commit would find a way of the block only if one was learned after the prediction, and that update is skipped (stated in the interface specification). A block that the uBTB predicts correctly during the sweep wants no update, so its BTB way is learned only after s3 first mispredicts it.
+     - Without an s3 word the BTB counts as able to change only for a taken commit, which always allocates. A not-taken commit would find a way of the block only if one was learned after the prediction or, when the BTB was turned off, one it held before, and that update is skipped (stated in the interface specification). A block that the uBTB predicts correctly during the sweep wants no update, so its BTB way is learned only after s3 first mispredicts it.
      - ``test=tage_part`` case C (predicted with the BTB off, decided with it on) and ``test=btb_sweep_part`` case D (predicted during a BTB sweep, decided after it): a not-taken commit makes no update and a taken one makes one. Under the former rule both cases fail.
    * - R23
      - A configuration disables T1. A conditional whose slot has ``P = 0`` and bias 1 is predicted not taken, while T1 still holds a valid entry with ``tag_1``, counter 4 and useful 0 for it. Before the taken commit, another configuration enables T1 again. The allocation in T1 writes exactly what the entry holds.

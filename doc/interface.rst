@@ -463,7 +463,7 @@ With ``q`` the position in the valid first-hit byte of the s3 word, the rules ar
 These rules see the rows only as the prediction saw them, so an update can still leave every row as it read it.
 That happens when a counter or a useful field is already at its limit, when the rows have changed since the prediction, when a table that did not take part in the prediction takes part in B's first cycle (an allocation can then write what the entry already holds), or when a return or indirect branch at ``o`` already holds ``T[15:1]``, whose way's target bits the entry does not show.
 Such an update still holds s1 for two cycles.
-For the same reason an update can be skipped that would have changed a row: when the rows have changed since the prediction (another block's allocation replaced the way that predicted this one), or when the BTB took no part in the prediction and holds a way of the block that a not-taken commit would invalidate.
+For the same reason an update can be skipped that would have changed a row: when the rows have changed since the prediction (another block's allocation replaced the way that predicted this one), or when the BTB took no part in the prediction and holds a way of the block up to ``o`` that a not-taken commit would invalidate or whose bias it would lower.
 A correctly predicted block whose used slots all hold strong counters wants no update, so a strong provider's useful field is not raised and a stale not-taken way before ``o`` is not invalidated.
 
 uBTB update
