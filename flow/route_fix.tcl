@@ -5,7 +5,8 @@
 # thirteen of its sinks, came out at 68.7 ps at TT against the 60 ps limit. This step starts from the
 # routed database, extracts it, gives each clock leaf over the limit a second buffer at its far sinks,
 # splits every net over the signal slew limit, repairs, reroutes what it touched and extracts again
-# (flow/split_nets.tcl has both splits). An input port that meets logic without a buffer gets one first.
+# (flow/split_nets.tcl has both splits). An input port that meets logic without a buffer gets one first,
+# and each endpoint short of the hold margin on the extraction gets a delay cell.
 # It writes 6_1_fill.odb of its own flow variant.
 source $::env(EYRE_ECO_DIR)/eco_util.tcl
 source $::env(EYRE_FLOW_DIR)/split_nets.tcl
@@ -65,6 +66,31 @@ proc buffer_bare_inputs {ports buffer_cell} {
 set bare_ports [bare_input_ports]
 puts "ROUTE FIX input ports without a buffer: $bare_ports"
 
+# HOLD ON THE EXTRACTION
+# The hold repair times each net it changes from an estimate, and in run P that gave an SI pin behind a
+# QN that also drives logic 7 ps more slack than the extraction after the reroute did (-0.19 ps at FF).
+# So every endpoint below the hold margin on the extraction, with setup to spare, first gets a delay
+# cell in front of its pin. The endpoints are collected first, because a slack query frees the paths.
+proc delay_short_endpoints {margin setup_spare cell round} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+  }
+  set count 0
+  foreach name $endpoints {
+    set pin [get_pins $name]
+    set setup [get_property $pin slack_max]
+    if {$setup < $setup_spare} {
+      puts "ROUTE FIX hold left at $name: setup slack $setup ps"
+      continue
+    }
+    insert_buffer -buffer_cell $cell -load_pins $pin \
+      -buffer_name hold_extracted_${round}_$count -net_name hold_extracted_net_${round}_$count
+    incr count
+  }
+  puts "ROUTE FIX delay cells on hold endpoints of the extraction: $count of [llength $endpoints]"
+}
+
 proc clean {} {
   return [expr {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && [sta::max_slew_violation_count] == 0 &&
     [sta::max_capacitance_violation_count] == 0 && [dict size [slow_clock_nets $::env(FIX_CLOCK_SLEW) typical]] == 0}]
@@ -81,6 +107,7 @@ for {set round 1} {$round <= $::env(FIX_ROUNDS) && (![clean] || ($round == 1 && 
   if {$round == 1} {
     buffer_bare_inputs $bare_ports $::env(FIX_PORT_BUFFER)
   }
+  delay_short_endpoints $::env(FIX_HOLD_MARGIN) $::env(FIX_HOLD_SETUP_SPARE) $::env(FIX_HOLD_CELL) $round
   split_slow_clock_leaves $::env(FIX_CLOCK_SLEW) typical $::env(FIX_CLOCK_RADIUS)
   # The split comes before any other repair, while every net over the limit keeps its extracted parasitics.
   split_slow_nets $::env(EYRE_SPLIT_GROUP) $::env(EYRE_SPLIT_BUFFER)
