@@ -141,12 +141,63 @@ Run P
 -----
 
 Run P is ``make signoff`` from a clean clone of commit 261fd70 with its own empty build folder, started at 15:27.
-The hold figures of run O rest on the route's own hold repair. The route repair's first round, which the port buffers now start, repairs hold to a 5 ps margin, and on run O's database it reached +5.0 ps at FF before its reroute, when that run was stopped.
+A stop ended it in its detailed route, and the same command in a clean clone of commit 6b3536e, which changes only documents after 261fd70, resumed it there, since the stamps kept the clock tree and the global route.
 
 .. code-block:: text
 
    4_1_cts     worst slack max 0.14    worst slack min 5.01
    5_1_grt     worst slack max -17.84  worst slack min 5.02   (2 endpoints, worst u_train.b_next_differs)
+   detailed route   1 h 10 min at 15 threads, 0 violations, wire length 536,335 um, peak 31.9 GB
 
-The global route of run P misses setup by 17.8 ps on two endpoints of training's compare in stage A, the path that was worst in release 1.0, where run O met +20.5 ps. The RTL of the two runs differs only in how the slot terms are written, which gives synthesis another netlist.
-Run L started its detailed route at -11.6 ps and the repair on the extracted route closed it at +7.3 ps, so run P went on to its detailed route, which had not finished when this record was written.
+   ROUTE REPAIR before: extracted route
+   worst slack max -17.31
+   worst slack min -2.53
+   max slew violations 101, max capacitance violations 0
+   [INFO RSZ-0051] Resized 2 instances: 0 up, 0 up match, 0 down, 2 VT
+   [INFO RSZ-0032] Inserted 50 hold buffers.
+   ROUTE REPAIR after: extracted route
+   worst slack max 5.24
+   worst slack min -0.19
+
+The global route missed setup by 17.8 ps on two endpoints of training's compare in stage A, where run O met +20.5 ps. The RTL of the two runs differs only in how the slot terms are written, which gives synthesis another netlist.
+The repair on the extracted route closed it with two threshold swaps, and the route stage took 1 h 52 min in all.
+It left hold at -0.19 ps at FF, which ``make route-fix`` is there to mend.
+The route repair gave ``scan_in[1]`` its buffer and repaired hold to its 5 ps margin, but after the reroute the same endpoint came out of the extraction as before:
+
+.. code-block:: text
+
+   ECO TIMING fix round 1, before the reroute: new nets estimated from the global route
+   ECO TIMING fast  setup WNS    303.1 TNS        0.0  hold WNS     5.1 TNS      0.0
+   ECO TIMING after fix round 1: extracted
+   ECO TIMING slow  setup WNS      4.1 TNS        0.0  hold WNS    14.6 TNS      0.0
+   ECO TIMING fast  setup WNS    303.0 TNS        0.0  hold WNS    -0.2 TNS     -0.2
+   resolve[31]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  232.19  232.00   -0.19 (VIOLATED)
+
+The path runs from the port register ``redirect[0]`` to the SI pin of ``resolve[31]``, the next flop of its scan chain, whose clock leaf is 48.5 ps later.
+The flop's QN also drives an OAI21 of the redirect logic.
+We replayed the round on the database after round 1 in a session of its own. On the extraction the QN net carries 7.6 fF and the endpoint is at -0.19 ps, but once the hold repair has changed the net, it is timed from its estimate at 10.8 fF, QN is 5.6 ps slower, and the endpoint stands at +7.15 ps, so the repair leaves it.
+After the reroute the net has its extracted load again and the slack is back at -0.19 ps.
+Round 2 started the same repair, and run P was stopped in its reroute.
+
+The route repair now gives every endpoint below the hold margin on the extraction, with 50 ps of setup to spare, an HB1xp67 delay cell in front of its pin before any other repair (commit 1ece437).
+In the replay this put ``resolve[31]`` at +22.8 ps before the reroute, with setup at SS unchanged at +4.1 ps.
+The same weakness stands in the route stage's own check for hold left by its repair, which reads the repair's estimate too. It found no endpoint in run P, and a change there would rerun the detailed route, so it is listed in the README.
+
+Run Q
+-----
+
+Run Q is ``make signoff`` in a clean clone of commit 1ece437, started at 20:07 on run P's build folder.
+The stamps kept every flow stage through the finish, and the route repair ran again with the delay cells.
+
+.. code-block:: text
+
+   ROUTE FIX input ports without a buffer: {scan_in[1]}
+   ROUTE FIX delay cells on hold endpoints of the extraction: 3 of 3
+   ECO STEP detailed_route_1       3267 s  total   3488 s  peak 34.5 GB
+   ECO TIMING after fix round 1: extracted
+   ECO TIMING slow  setup WNS      4.0 TNS        0.0  hold WNS    14.7 TNS      0.0
+   ECO TIMING typical setup WNS    219.5 TNS        0.0  hold WNS    11.7 TNS      0.0
+   ECO TIMING fast  setup WNS    303.0 TNS        0.0  hold WNS     5.2 TNS      0.0
+   ECO TIMING slew violations 0, capacitance violations 0
+
+One round met every margin on the extraction, so no second round ran.

@@ -26,7 +26,7 @@ The ECO's figures come from run N's final database (SHA-256 fc020a73...), the ki
 Both are timed by `signoff` at SS, TT and FF with 5% OCV, 35 ps of setup and 8 ps of hold uncertainty, the ECO with the updated extraction rules.
 Timing, power and IR figures rest on the macros' typical-only views (derated by 10%) and are estimates in that respect.
 The function figures (fetch rate, latency, penalties, coverage, mutants) are those of the current testbench on the current RTL.
-CI on a clean clone of commit 261fd70 with an empty HOME passed 10 of 10 steps in about 19 minutes beside run P (`.ci/run`). The commits after it change the documents and run records only.
+CI on a clean clone of commit 1ece437 with an empty HOME passed 10 of 10 steps beside run Q's route repair (`.ci/run`). The commits after it change the documents and run records only.
 
 | target | specification | frozen level, run M | kit-update ECO, run N |
 |---|---|---|---|
@@ -82,7 +82,7 @@ Closed:
 Open:
 - The worst signal slew of the frozen level is 318.7 ps at FF against 320 ps, on a scan-enable pin of the uBTB that the repair did not touch.
 - The current commit is not signed off. Run P, `make signoff` from a clean checkout of commit 261fd70, has not finished, and until it passes at both levels the figures above are runs M and N's on the earlier RTL.
-- Run O's frozen level held hold at +0.1 ps at SS and +0.3 ps at FF on the east redirect inputs after the route's own repair. The route repair's round, which the port buffers now start, repairs hold to a 5 ps margin, but no finished run shows it yet.
+- The route stage's check for hold left by its repair reads the same estimate of the changed nets as the repair itself, so it finds only what the repair missed by its own reckoning. In a replay of run P's route repair the estimate put a QN net's load 3.2 fF above its extraction and the endpoint 7 ps above its extracted slack, and run P's route stage ended at -0.19 ps at FF. The route repair (`make route-fix`) now places delay cells from the extraction, but the route stage keeps the weakness, since a change there reruns the detailed route ([runs/23-paired-rule.rst](runs/23-paired-rule.rst)).
 - The first reroute of run M lost 41 ps of setup on two nets of 80 and 97 loads that the repair had not changed; the second round buffered them, and the cause was not analysed.
 - The update decision sees the rows only as the prediction saw them (interface specification, section Table update). It still makes an update that changes nothing when a counter or useful field is at its limit, when the rows have changed since the prediction, when a table that did not take part in the prediction takes part in the decision, or when a return or indirect branch at the resolved end already holds its target bits. None occurred in the workload's window.
 - For the same reason it skips an update that would change a row when the rows have changed since the prediction, or when the BTB took no part in the prediction but holds a way of the block.
@@ -124,7 +124,7 @@ It prints `N passed, N failed`.
 | `make check-floorplan`, `make check-fourstate`, `make check-targets`, `make check-stamps` | own checks (`make check-targets-bad` shows the targets failing on two bad inputs) |
 | `make flow-STAGE` | any stage of OpenROAD-flow-scripts, for example `make flow-cts` |
 | `make route` | the global and detailed route, with repair on the extracted route, the split of nets still over the slew limit, the reroute of what it touched and threshold swaps, at 15 threads |
-| `make route-fix`, `make route-fix-final` | the repair of the routed frozen database on its own extraction (a second buffer for far sinks of a clock leaf over the clock slew limit, the split of nets over the slew limit, repair and reroute) into the flow variant `route_fix`, and its final report and GDS, which are the frozen level's final database |
+| `make route-fix`, `make route-fix-final` | the repair of the routed frozen database on its own extraction (a buffer for each input port that meets logic without one, a delay cell for each endpoint below the hold margin, a second buffer for far sinks of a clock leaf over the clock slew limit, the split of nets over the slew limit, repair and reroute) into the flow variant `route_fix`, and its final report and GDS, which are the frozen level's final database |
 | `make route-vt-eco` | the threshold swaps alone on a routed database, into `5_2_route_vt.odb` |
 | `make views`, `make views-eco` | hand-off views of the frozen and the ECO database into `build/views` and `build/eco/views` |
 | `make views-commit` | the small views of both builds into `views/`, for a release |
