@@ -201,3 +201,54 @@ The stamps kept every flow stage through the finish, and the route repair ran ag
    ECO TIMING slew violations 0, capacitance violations 0
 
 One round met every margin on the extraction, so no second round ran.
+
+While the ECO routed, ``make views`` and ``signoff run signoff/eyre_bpu.toml --record -j 4 --out build/so_frozen_q`` ran on the frozen level's final database (SHA-256 5503b829...) in a checkout of commit a54c944 with run Q's views copied into ``views/eyre_bpu``:
+
+.. code-block:: text
+
+   slack setup/func/SS : 0.00401 ns (at least 0), u_train.b_busy$_SDFF_PN0_/QN to u_train.b_next_differs$_DFFE_PP_/D
+   slack hold/func/FF : 0.002448 ns (at least 0), be_redirect[1] to redirect[1]$_DFF_P_/D
+   electrical slew/func/FF : 0 pins over; worst u_config.sweep_row[0]$_SDFFE_PP0P_/SE 0.3019 ns (at most 0.32)
+   clocks port_skew/func/SS/core_clk : 0.03529 ns (at most 0.05555)
+   clocks slew/func/TT : 42.111 ps (at most 60)
+   SIGNOFF PASS eyre_bpu: 30 passed; not applicable: frozen, antenna, levels, record
+
+``make check-targets`` (0 missed, SLVT 7.8%, 63,879 placed cells), ``make check-scan`` (``SCAN PASS 518 bits through 8 chains``) and ``make check-fourstate`` passed on the same database.
+The views, the layout picture and the record rows of this run are committed. The record check was not applied, since this run wrote the rows.
+
+.. list-table:: Frozen level, run M against run Q
+   :header-rows: 1
+
+   * - figure
+     - run M
+     - run Q
+   * - setup at SS
+     - +17.6 ps
+     - +4.0 ps (training's compare in stage A)
+   * - hold at SS, TT and FF
+     - +12.3, +11.3 and +5.2 ps
+     - +7.6, +6.3 and +2.4 ps (east redirect input to its port register)
+   * - port-register skew at SS
+     - 39.6 ps
+     - 35.3 ps
+   * - clock slew at TT
+     - 51.0 ps
+     - 42.1 ps
+   * - signal slew, worst
+     - 318.7 ps at FF
+     - 301.9 ps at FF
+   * - IR drop, VDD and VSS
+     - 2.52% and 2.34%
+     - 2.52% and 2.34%
+   * - power at TT on the workload
+     - 148.7 mW
+     - 148.6 mW
+   * - placed cells
+     - 64,288
+     - 63,879
+   * - wire length
+     - 562,206 um
+     - 536,490 um
+
+Setup at SS (+4.0 ps) lies within the route repair's 5 ps setup margin, which the repair did not reach after its reroute. Hold at FF at sign-off (+2.4 ps, on the east redirect input ``be_redirect[1]``) is 2.8 ps below the route repair's own figure on its extraction (+5.2 ps), and the difference was not analysed.
+The ECO's edit ran, and its route had not finished when this record was written.

@@ -298,11 +298,20 @@ The layout picture ``layout.png`` is written by ``make picture`` from the newest
      - 0 router violations; sign-off DRC pass
      - 63,748 frozen (estimate 62,500)
    * - `run P: the mended commit <23-paired-rule.rst>`_
-     - 261fd70, 261fd70
-     - make signoff from an empty build folder, in progress
-     - not reached yet
-     - not reached yet
-     - not reached yet
-     - not reached yet
-     - not reached yet
-     - not reached yet
+     - 261fd70, 261fd70 (resumed at 6b3536e)
+     - make signoff from an empty build folder, through the route and the route repair's first round; stopped in its second round, since the repair read its estimate and left hold short
+     - +4.1 at SS on the extraction after the first round
+     - 0
+     - -0.19 ps at FF (resolve[31]/SI)
+     - 0 at global route
+     - 0 router violations after the route and the first reroute
+     - not counted
+   * - `run Q: delay cells from the extraction <23-paired-rule.rst>`_
+     - 261fd70, 1ece437
+     - make signoff on run P's build folder from the route repair on; frozen level SIGNOFF PASS with --record at a54c944; ECO route not finished at the time of the record
+     - +4.0 at SS at sign-off
+     - 0
+     - +7.6, +6.3 and +2.4 ps at SS, TT and FF at sign-off
+     - 0 at global route
+     - 0 router violations after the reroute; sign-off DRC pass
+     - 63,879 frozen (estimate 62,500)

@@ -6,19 +6,19 @@ eyre_bpu,bench_redirect_latency,5
 eyre_bpu,bench_targets,550
 eyre_bpu,bench_updates,3
 eyre_bpu,bench_updates_changed,3
-eyre_bpu,cell_area_um2,9539.11
+eyre_bpu,cell_area_um2,9468.41
 eyre_bpu,core_area_um2,36691.9
 eyre_bpu,die_area_um2,38379.2
 eyre_bpu,excepted_endpoints,0
 eyre_bpu,exceptions,1
 eyre_bpu,fetch_rate,1
-eyre_bpu,hold_slack_ns,0.005225
+eyre_bpu,hold_slack_ns,0.002448
 eyre_bpu,period_ns,1.111
-eyre_bpu,power_mw,148.733
-eyre_bpu,setup_slack_ns,0.017619
-eyre_bpu,synth_cells,57809
-eyre_bpu,timed_endpoints,56016
-eyre_bpu,wire_length_um,562206
+eyre_bpu,power_mw,148.585
+eyre_bpu,setup_slack_ns,0.00401
+eyre_bpu,synth_cells,57416
+eyre_bpu,timed_endpoints,56080
+eyre_bpu,wire_length_um,536490
 eyre_bpu_eco,bench_cycles,556
 eyre_bpu_eco,bench_override_penalty_s3,2
 eyre_bpu_eco,bench_override_penalty_s4,3
