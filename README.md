@@ -26,7 +26,7 @@ The ECO's figures come from run N's final database (SHA-256 fc020a73...), the ki
 Both are timed by `signoff` at SS, TT and FF with 5% OCV, 35 ps of setup and 8 ps of hold uncertainty, the ECO with the updated extraction rules.
 Timing, power and IR figures rest on the macros' typical-only views (derated by 10%) and are estimates in that respect.
 The function figures (fetch rate, latency, penalties, coverage, mutants) are those of the current testbench on the current RTL.
-CI on a clean clone of commit 1ece437 with an empty HOME passed 10 of 10 steps beside run Q's route repair (`.ci/run`). The commits after it change the documents and run records only.
+CI on a clean clone of commit 1ece437 with an empty HOME passed 10 of 10 steps beside run Q's route repair (`.ci/run`). The commits after it change the documents, the run records and the committed views only.
 
 | target | specification | frozen level, run Q | kit-update ECO, run N (on run M) |
 |---|---|---|---|
@@ -82,7 +82,7 @@ Closed:
 - `test=reset` waited without end for a table read in a learned loop that wants no update, with 24 of seeds 1 to 200 on this RTL and with almost the same seeds on the release 1.0.1 RTL. A trial that sees no read within 300 cycles now forces a misprediction that must update, and every wait is bounded. Seeds 1 to 200 pass.
 
 Open:
-- The current commit is not signed off. The ECO of run Q's database is still to be routed and signed off, and no single `make signoff` has passed at both levels on this RTL. The next is `make signoff` in a clean checkout of the current commit on run Q's build folder, in which the frozen level's stages and views are up to date.
+- The current commit is not signed off. The ECO of run Q's database is still to be routed and signed off, and no single `make signoff` has passed at both levels on this RTL. The next is `make signoff` in a clean checkout of the current commit on run Q's build folder, in which the frozen level's stages are up to date and the ECO's route starts again.
 - The route stage's check for hold left by its repair reads the same estimate of the changed nets as the repair itself, so it finds only what the repair missed by its own reckoning. In a replay of run P's route repair the estimate put a QN net's load 3.2 fF above its extraction and the endpoint 7 ps above its extracted slack, and run P's route stage ended at -0.19 ps at FF. The route repair (`make route-fix`) now places delay cells from the extraction, but the route stage keeps the weakness, since a change there reruns the detailed route ([runs/23-paired-rule.rst](runs/23-paired-rule.rst)).
 - The first reroute of run M lost 41 ps of setup on two nets of 80 and 97 loads that the repair had not changed; the second round buffered them, and the cause was not analysed.
 - The update decision sees the rows only as the prediction saw them (interface specification, section Table update). It still makes an update that changes nothing when a counter or useful field is at its limit, when the rows have changed since the prediction, when a table that did not take part in the prediction takes part in the decision, or when a return or indirect branch at the resolved end already holds its target bits. None occurred in the workload's window.
