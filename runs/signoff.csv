@@ -26,16 +26,16 @@ eyre_bpu_eco,bench_redirect_latency,5
 eyre_bpu_eco,bench_targets,550
 eyre_bpu_eco,bench_updates,3
 eyre_bpu_eco,bench_updates_changed,3
-eyre_bpu_eco,cell_area_um2,10142
+eyre_bpu_eco,cell_area_um2,10023.4
 eyre_bpu_eco,core_area_um2,36691.9
 eyre_bpu_eco,die_area_um2,38379.2
 eyre_bpu_eco,excepted_endpoints,0
 eyre_bpu_eco,exceptions,1
 eyre_bpu_eco,fetch_rate,1
-eyre_bpu_eco,hold_slack_ns,0.005588
+eyre_bpu_eco,hold_slack_ns,0.005021
 eyre_bpu_eco,period_ns,1.111
-eyre_bpu_eco,power_mw,151.233
-eyre_bpu_eco,setup_slack_ns,0.013561
-eyre_bpu_eco,synth_cells,57809
-eyre_bpu_eco,timed_endpoints,56016
-eyre_bpu_eco,wire_length_um,568403
+eyre_bpu_eco,power_mw,150.929
+eyre_bpu_eco,setup_slack_ns,0.006025
+eyre_bpu_eco,synth_cells,57416
+eyre_bpu_eco,timed_endpoints,56080
+eyre_bpu_eco,wire_length_um,543256
