@@ -234,7 +234,7 @@ The small views are committed under ``views/eyre_bpu`` and ``views/eyre_bpu_eco`
 Each begins with a comment that names its level, the command and the SHA-256 of the final database it was written from, and the sign-off run of each level compares the committed copies with the ones it has just built (``[[rebuilt]]``).
 ``make views-commit`` copies a build's small views of both levels into ``views/``.
 GDS, SPEF and the netlist are too large to commit and are rebuilt by ``make views`` and ``make views-eco`` (``make signoff`` runs both).
-Their sizes and SHA-256 are below, the frozen level's from run Q and the ECO's from run N.
+Their sizes and SHA-256 are below, the frozen level's from run Q and the ECO's from run R, the ECO of run Q's database.
 The SPEF carries the date of its extraction in its ``*DATE`` line and the GDS the date of its merge in its library header, and every ``make signoff`` merges the GDS again, so those two differ from run to run.
 
 .. list-table::
@@ -259,15 +259,15 @@ The SPEF carries the date of its extraction in its ``*DATE`` line and the GDS th
      - differs by date
    * - ``eyre_bpu_eco``
      - ``eyre_bpu.v``
-     - 13,810,479
-     - ``88c153c39d2050bb46f8eea31d7fe8469861750947ce3afd91eafa1bc35a40e6``
+     - 13,766,224
+     - ``eaf61ab5322672c0bba6c1ba6dc6afcbd4a71b938a95f1437902ea0ed273aea9``
    * - ``eyre_bpu_eco``
      - ``eyre_bpu.spef``
-     - 123,793,792
+     - 120,065,512
      - differs by date
    * - ``eyre_bpu_eco``
      - ``eyre_bpu.gds``
-     - 103,975,306
+     - 101,793,564
      - differs by date
 
 Each Liberty model is written by its own tool run, because a run with several corners loaded gives every view the slow clock-to-output, which hides hold at the core level.
@@ -321,7 +321,7 @@ Known limits
 
 * The macros' Liberty views are typical-only. Their instances carry a 10% derate, and figures that depend on them (macro paths, macro power and the IR drop around the macros) are estimates.
 * Figures that the core computes from the LEF abstract and the Liberty model are estimates. Flat timing with the block's netlist and SPEF is the reference.
-* The frozen views in ``views/eyre_bpu`` are written from run Q's final database on the current RTL, whose sign-off run passed. The ECO's views in ``views/eyre_bpu_eco`` are still run N's, the ECO of run M on the RTL of commit ce32610, since the ECO of run Q's database has not been routed yet. The current commit is not signed off, and the ECO's views stand until one ``make signoff`` from a clean checkout passes at both levels.
+* The frozen views in ``views/eyre_bpu`` are written from run Q's final database on the current RTL, and the ECO's views in ``views/eyre_bpu_eco`` from run R's, the kit-update ECO of that database. Both levels are signed off by run S, one ``make signoff`` from a clean checkout of commit f00c286 (see the README for the build folder it reused).
 * The ECO database carries no banned cell and keeps the frozen outline, pins, macro placement and power grid, so it can replace the frozen block in place.
 * The ECO's views are extracted with the updated rules (10% more capacitance on M1 to M7), and the frozen database's views with the kit's installed rules. The chip must time the block with the rules of the kit that it is built with.
 * A redirect that keeps 64 entries gets its first target only after commits leave 62 entries, so the backend sees a longer latency than 5 cycles there.

@@ -467,7 +467,7 @@ The hold line is the least certain and is measured after the first clock tree.
 The estimate is checked against synthesis and against the cell count by class after the first clock tree, both recorded in runs/.
 If the count stays off 50,000 with the uBTB at the end of its range, the estimate is corrected rather than the design.
 The frozen RTL (commit 4817f82) places 58,166 cells.
-Release 1.0 (run J) holds 62,618 placed cells in the frozen level's final database and 66,059 in the ECO's, 25% and 32% above the requirements' estimate of about 50,000. With the update decision the frozen level holds 64,261 after run L's route and 64,288 after its repair (run M), and the ECO 67,968 (run N). With the paired update rule the frozen level holds 63,879 (run Q).
+Release 1.0 (run J) holds 62,618 placed cells in the frozen level's final database and 66,059 in the ECO's, 25% and 32% above the requirements' estimate of about 50,000. With the update decision the frozen level holds 64,261 after run L's route and 64,288 after its repair (run M), and the ECO 67,968 (run N). With the paired update rule the frozen level holds 63,879 (run Q) and the ECO 67,588 (run R).
 The estimate is therefore corrected by class, and ``make check-targets`` holds each level within 10% of its corrected total.
 It prints the requirements' 50,000 beside the figure.
 

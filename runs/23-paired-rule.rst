@@ -251,4 +251,142 @@ The views, the layout picture and the record rows of this run are committed. The
      - 536,490 um
 
 Setup at SS (+4.0 ps) lies within the route repair's 5 ps setup margin, which the repair did not reach after its reroute. Hold at FF at sign-off (+2.4 ps, on the east redirect input ``be_redirect[1]``) is 2.8 ps below the route repair's own figure on its extraction (+5.2 ps), and the difference was not analysed.
-The ECO's edit ran, and its route had not finished when this record was written.
+The ECO's edit ran in run Q, and the stop ended its route.
+
+Run R: the ECO of run Q
+-----------------------
+
+Run R is ``make signoff`` in a clean clone of commit b5b480f on run Q's build folder, started at 22:25.
+The stamps kept every stage of the frozen level and the ECO's edit, which had run in run Q on the frozen database of SHA-256 5503b829...:
+
+.. code-block:: text
+
+   ECO TIMING before the ECO: frozen route, updated rules
+   ECO TIMING slow  setup WNS    -30.4 TNS     -160.3  hold WNS    21.4 TNS      0.0
+   ECO TIMING after the swaps: global route, updated layer RC
+   ECO TIMING slow  setup WNS    -96.2 TNS    -2607.3  hold WNS    10.0 TNS      0.0
+   ECO TIMING fast  setup WNS    292.4 TNS        0.0  hold WNS    -21.9 TNS   -995.2
+   ECO TIMING after repair: global route, updated layer RC
+   ECO TIMING slow  setup WNS     -9.6 TNS      -10.5  hold WNS    22.6 TNS      0.0
+   ECO TIMING fast  setup WNS    292.4 TNS        0.0  hold WNS     4.6 TNS      0.0
+
+The route step took 2 h 26 min at 15 threads (34.7 GB at most), with nothing else on the machine until its end.
+Its repair at the global route met setup (+25.2 ps at SS), and the first detailed route took 85 minutes:
+
+.. code-block:: text
+
+   pass           0       1      2      3    4   5   6
+   first route    16,323  3,609  2,869  84   14  14  0
+   second route   2,159   107    58     10   10  0
+
+   ECO TIMING after the first route: extracted, updated rules
+   ECO TIMING slow  setup WNS      6.1 TNS        0.0  hold WNS    21.1 TNS      0.0
+   ECO TIMING fast  setup WNS    305.6 TNS        0.0  hold WNS     3.4 TNS      0.0
+   ECO TIMING slew violations 12, capacitance violations 0
+   [INFO FLW-0935] Split nets: 1 nets over the slew limit, 4 buffers.
+   ECO route 2: wires of 52 nets destroyed at tile edges on their own pins
+   ECO TIMING after route 2: extracted, updated rules
+   ECO TIMING slow  setup WNS      6.0 TNS        0.0  hold WNS    21.1 TNS      0.0
+   ECO TIMING fast  setup WNS    305.3 TNS        0.0  hold WNS     5.0 TNS      0.0
+   ECO TIMING slew violations 0, capacitance violations 0
+
+The second route (52 minutes) mended the split net and the hold repair, and the route met every margin, so the repair step (``make eco-fix``, 100 s) changed nothing:
+
+.. code-block:: text
+
+   ECO FIX against the routed ECO: 0 cells added, 0 removed, 0 with another master, 0 moved
+   ECO FIX against the frozen database: 3711 cells added, 2 removed, 21879 with another master, 8664 moved
+   ECO FIX banned instances left 0, cells 67588, SLVT 7.8%
+   [INFO FLW-0941] Final timing slow: setup WNS 6.02 ps, hold WNS 21.14 ps.
+   [INFO FLW-0941] Final timing fast: setup WNS 305.34 ps, hold WNS 5.02 ps.
+
+In the same run the frozen level's sign-off run compared its figures with run Q's record rows for the first time, and ``make check-frozen-grid``, ``make eco-targets`` and the scan shift of the ECO's netlist passed:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS eyre_bpu: 31 passed; not applicable: frozen, antenna, levels
+   FROZEN GRID PASS: 84637 supply shapes and 17 macros unchanged
+   placed cells                 67588          65700 +-10%            pass
+   banned by kit update         0              0 at most              pass
+   SCAN PASS 518 bits through 8 chains
+
+Its ECO sign-off run was stopped at its start, since the checkout held run N's ECO views and record rows.
+In a checkout of b5b480f with run R's ECO views copied into ``views/eyre_bpu_eco``, ``signoff run signoff/eyre_bpu_eco.toml --record -j 6 --out build/so_eco_r`` gave:
+
+.. code-block:: text
+
+   slack setup/func/SS : 0.006025 ns (at least 0), u_ras.stack_pointer[2]$_SDFF_PN0_/QN to u_history.u_history.data_out[110]$_SDFFE_PN0P_/D
+   slack hold/func/FF : 0.005021 ns (at least 0), u_pipeline.u_s4.data_out[150]$_DFF_P_/QN to u_pipeline.u_s4.data_out[153]$_DFF_P_/SI
+   electrical slew/func/FF : 0 pins over; worst _77300_/C 0.3061 ns (at most 0.32)
+   clocks port_skew/func/SS/core_clk : 0.0349 ns (at most 0.05555)
+   clocks slew/func/TT : 44.557 ps (at most 60)
+   ir drop/VDD : 2.5237 % (at most 3), 17.7 mV at u_ftq.u_meta3.u_macro (115.204, 85.2)
+   SIGNOFF PASS eyre_bpu_eco: 31 passed; not applicable: antenna, levels, record
+
+Its views, record rows and layout picture were committed (f00c286).
+
+.. list-table:: ECO level, run N (on run M) against run R (on run Q)
+   :header-rows: 1
+
+   * - figure
+     - run N
+     - run R
+   * - setup at SS
+     - +13.6 ps
+     - +6.0 ps (return stack pointer to the history register)
+   * - hold at SS, TT and FF
+     - +13.3, +11.3 and +5.6 ps
+     - +18.6, +13.0 and +5.0 ps
+   * - port-register skew at SS
+     - 45.3 ps
+     - 34.9 ps
+   * - clock slew at TT
+     - 55.2 ps
+     - 44.6 ps
+   * - signal slew, worst
+     - 310.6 ps at FF
+     - 306.1 ps at FF
+   * - IR drop, VDD and VSS
+     - 2.53% and 2.34%
+     - 2.52% and 2.34%
+   * - power at TT on the workload
+     - 151.2 mW
+     - 150.9 mW
+   * - placed cells
+     - 67,968
+     - 67,588
+   * - wire length
+     - 568,403 um
+     - 543,256 um
+
+Setup at SS (+6.0 ps) and hold at FF (+5.0 ps) both lie close to the repair's 5 ps margins, and neither was taken further.
+
+Run S: make signoff at both levels
+----------------------------------
+
+Run S is ``make signoff`` in a clean clone of commit f00c286, which holds run R's ECO views and record rows, on the build folder of runs P to R.
+It ran from 01:27 to 02:11.
+The content stamps found every flow stage, the route repair and the ECO's edit, route, repair and views up to date, so only the GDS merge of the flow's finish ran again, and the sign-off runs and own checks ran on the databases of runs Q and R:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS eyre_bpu: 31 passed; not applicable: frozen, antenna, levels
+   PASS  frozen       8 of 8 items passed, 197 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS eyre_bpu_eco: 32 passed; not applicable: antenna, levels
+   check_fourstate: exit 0
+   check_frozen_grid: exit 0
+   check_scan: exit 0
+   check_scan_eco: exit 0
+   check_targets: exit 0
+   check_targets_eco: exit 0
+   eco_route: exit 0
+   eco_views: exit 0
+   signoff_eyre_bpu: exit 0
+   signoff_eyre_bpu_eco: exit 0
+   views: exit 0
+
+The figures agree with the record rows of runs Q and R (setup +4.0 and +6.0 ps at SS, hold +2.4 and +5.0 ps at FF).
+No stage was built again in this run. Run P is the one that started from an empty build folder, and its database reached the sign-off only through runs Q and R.

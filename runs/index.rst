@@ -308,10 +308,28 @@ The layout picture ``layout.png`` is written by ``make picture`` from the newest
      - not counted
    * - `run Q: delay cells from the extraction <23-paired-rule.rst>`_
      - 261fd70, 1ece437
-     - make signoff on run P's build folder from the route repair on; frozen level SIGNOFF PASS with --record at a54c944; ECO route not finished at the time of the record
+     - make signoff on run P's build folder from the route repair on; frozen level SIGNOFF PASS with --record at a54c944; ECO edit, its route stopped and run again in run R
      - +4.0 at SS at sign-off
      - 0
      - +7.6, +6.3 and +2.4 ps at SS, TT and FF at sign-off
      - 0 at global route
      - 0 router violations after the reroute; sign-off DRC pass
      - 63,879 frozen (estimate 62,500)
+   * - `run R: the ECO of run Q <23-paired-rule.rst>`_
+     - 261fd70, b5b480f (ECO sign-off with --record at b5b480f with run R's views)
+     - make signoff on run Q's build folder, ECO route and repair; frozen level SIGNOFF PASS with the record check; ECO level SIGNOFF PASS with --record
+     - +6.0 at SS at sign-off (ECO)
+     - 0
+     - +18.6, +13.0 and +5.0 ps at SS, TT and FF at sign-off (ECO)
+     - 0 at global route
+     - 0 router violations after both routes; sign-off DRC pass
+     - 67,588 after the ECO (estimate 65,700); 0 banned left
+   * - `run S: make signoff at both levels <23-paired-rule.rst>`_
+     - 261fd70, f00c286
+     - make signoff on the build folder of runs P to R, every stage up to date by its stamps; SIGNOFF PASS at both levels with the record check, every own check passing
+     - +4.0 frozen, +6.0 ECO, at SS at sign-off
+     - 0
+     - +2.4 frozen, +5.0 ECO, at FF at sign-off
+     - 0 at global route
+     - 0 router violations; sign-off DRC pass
+     - 63,879 frozen, 67,588 after the ECO

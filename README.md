@@ -11,37 +11,35 @@ Training makes a table update only when it is wanted and a table that takes part
 The current RTL (commit 261fd70) pairs TAGE's slots with the resolved conditionals for this decision, as the update pairs them, and counts the BTB without an s3 word only for a taken commit.
 An update is thus no longer made for a block whose slots give no write to a TAGE table that takes part, or for a not-taken block predicted while the BTB was swept.
 
-**The current commit is not signed off.**
-Until one `make signoff` from a clean checkout passes at both levels, the design is not signed off.
-Run P, `make signoff` from a clean checkout of commit 261fd70 with an empty build folder, built the frozen level through its route. Its route repair then left hold at -0.19 ps at FF, because its hold repair reads its own estimate of the nets it changes, and the route repair now gives each endpoint short of the hold margin on the extraction a delay cell (commit 1ece437).
-Run Q, `make signoff` in a clean checkout of that commit on run P's build folder, repaired the route in one round. The frozen level's sign-off run, `signoff run signoff/eyre_bpu.toml --record` on a checkout of commit a54c944 with run Q's views, gave `SIGNOFF PASS eyre_bpu: 30 passed; not applicable: frozen, antenna, levels, record`, and the targets, the scan shift and the four-state simulation passed ([runs/23-paired-rule.rst](runs/23-paired-rule.rst)).
-Its views, layout picture and record rows are committed. Since the rows were written by that run, the record check has not yet been applied to them.
-The ECO's route on run Q's database had not finished when this README was written, so the ECO level has no result on this RTL. The ECO column below, the views in `views/eyre_bpu_eco` and the ECO's record rows are run N's, the ECO of run M on the RTL of commit ce32610, whose update decision did not pair slots.
-Release 1.0.1 (commit c01c6ea) is the last release whose `make signoff` passed at both levels, with the earlier update decision.
+**Both levels are signed off on the current RTL.**
+Run S, `make signoff` in a clean checkout of commit f00c286, gave `SIGNOFF PASS eyre_bpu: 31 passed; not applicable: frozen, antenna, levels` and `SIGNOFF PASS eyre_bpu_eco: 32 passed; not applicable: antenna, levels`, and every own check passed ([runs/23-paired-rule.rst](runs/23-paired-rule.rst)).
+Run S reused the build folder of runs P, Q and R, in which the content stamps found every stage up to date, so it checked the databases that those runs built and did not build them again.
+Run P, `make signoff` from a clean checkout of commit 261fd70 with an empty build folder, built the frozen level through its route. Run Q (commit 1ece437) repaired that route, and run R (commit b5b480f) took the result through the kit-update ECO.
+Both levels' record rows were written by `--record` runs on the same databases, and run S compared its figures with them.
 
 ## Targets and results
 
 The frozen level's figures come from run Q's final database (SHA-256 5503b829...), run P's route on the RTL of commit 261fd70 repaired by `make route-fix` of commit 1ece437, and from its sign-off run at commit a54c944 ([runs/23-paired-rule.rst](runs/23-paired-rule.rst)).
-The ECO's figures come from run N's final database (SHA-256 fc020a73...), the kit-update ECO on run M's, and from its sign-off run at commit a03edd7 ([runs/22-eco-on-run-m.rst](runs/22-eco-on-run-m.rst)).
+The ECO's figures come from run R's final database (SHA-256 d0f6ec1a...), the kit-update ECO of run Q's, and from its sign-off run at commit b5b480f with run R's views.
 Both are timed by `signoff` at SS, TT and FF with 5% OCV, 35 ps of setup and 8 ps of hold uncertainty, the ECO with the updated extraction rules.
 Timing, power and IR figures rest on the macros' typical-only views (derated by 10%) and are estimates in that respect.
 The function figures (fetch rate, latency, penalties, coverage, mutants) are those of the current testbench on the current RTL.
 CI on a clean clone of commit 1ece437 with an empty HOME passed 10 of 10 steps beside run Q's route repair (`.ci/run`). The commits after it change the documents, the run records and the committed views only.
 
-| target | specification | frozen level, run Q | kit-update ECO, run N (on run M) |
+| target | specification | frozen level, run Q | kit-update ECO, run R (on run Q) |
 |---|---|---|---|
-| setup, period 1111 ps | no negative slack | met at every corner and mode, worst +4.0 ps at SS | met, worst +13.6 ps at SS |
-| hold at SS, TT and FF | no negative slack | +7.6, +6.3 and +2.4 ps | +13.3, +11.3 and +5.6 ps |
-| port-register skew | 5% of the period (55.6 ps) | 35.3 ps at SS | 45.3 ps at SS |
-| clock slew at TT | 60 ps | 42.1 ps | 55.2 ps |
-| signal slew, capacitance | Liberty limits | met at every corner and mode, worst slew 301.9 of 320 ps at FF, capacitance 18.5 of 23.0 fF | met at every corner and mode, worst slew 310.6 of 320 ps at FF, capacitance 18.5 of 23.0 fF |
+| setup, period 1111 ps | no negative slack | met at every corner and mode, worst +4.0 ps at SS | met, worst +6.0 ps at SS |
+| hold at SS, TT and FF | no negative slack | +7.6, +6.3 and +2.4 ps | +18.6, +13.0 and +5.0 ps |
+| port-register skew | 5% of the period (55.6 ps) | 35.3 ps at SS | 34.9 ps at SS |
+| clock slew at TT | 60 ps | 42.1 ps | 44.6 ps |
+| signal slew, capacitance | Liberty limits | met at every corner and mode, worst slew 301.9 of 320 ps at FF, capacitance 18.5 of 23.0 fF | met at every corner and mode, worst slew 306.1 of 320 ps at FF, capacitance 19.9 of 23.0 fF |
 | routing, DRC, LVS | clean; no DRC class beyond a stock block's | 0 router violations after the route and the repair's reroute; routing, DRC and LVS pass | the same; every signal net routed again under the updated rules |
-| static IR drop per rail | 3% | 2.52% on VDD, 2.34% on VSS (run Q) | 2.53% on VDD, 2.34% on VSS |
-| power at TT on the workload | | 148.6 mW | 151.2 mW |
-| SLVT share | 35% at most | 7.8% | 9.6% |
-| banned instances of the kit update | none after the ECO | 21,675 before the ECO | 0 (22,858 swapped to another master, 3,684 cells added, 4 removed, 9,236 moved) |
+| static IR drop per rail | 3% | 2.52% on VDD, 2.34% on VSS (run Q) | 2.52% on VDD, 2.34% on VSS |
+| power at TT on the workload | | 148.6 mW | 150.9 mW |
+| SLVT share | 35% at most | 7.8% | 7.8% |
+| banned instances of the kit update | none after the ECO | 21,675 before the ECO | 0 (21,879 swapped to another master, 3,711 cells added, 2 removed, 8,664 moved) |
 | outline, pins, macros, power grid | unchanged by the ECO | | unchanged (`[frozen]` table of the sign-off, `make check-frozen-grid`) |
-| placed cells | about 50,000 as first estimated; the specification's corrected estimate +-10% | 63,879 against 62,500 (+27.8% on 50,000) | 67,968 against 65,700 (+35.9% on 50,000) |
+| placed cells | about 50,000 as first estimated; the specification's corrected estimate +-10% | 63,879 against 62,500 (+27.8% on 50,000) | 67,588 against 65,700 (+35.2% on 50,000) |
 | die area | 37,600 to 38,400 um2 | 38,379 um2 (222.102 x 172.8 um) | the same |
 | starting utilization | 53% | 54.1% of the synthesized netlist with scan flops and synthesis's buffers (53.3% without the buffers) | the same |
 | aspect ratio, east-west over north-south | 1.3 | 1.293 | the same |
@@ -58,14 +56,16 @@ CI on a clean clone of commit 1ece437 with an empty HOME passed 10 of 10 steps b
 All 3 updates in the workload's window changed an entry. The update decision can still make updates that change nothing, in the cases listed under Open.
 
 The requirements estimated about 50,000 placed cells.
-With the uBTB at 24 entries, the end of its range nearest that figure, the frozen level holds 63,879 (run Q) and the ECO 67,968 (run N, on run M's database of 64,288).
-By class the difference is the FTQ select tree, which lets the entries stand as rows (about 8,200 logic cells), the buffers that timing-driven placement inserts (about 4,900), the units' own logic, about 3,000 cells above its first estimate, and the ECO's decompositions (3,205 cells), while the clock tree (3,355) and hold cells (1,120 frozen, 1,176 ECO) come out below their estimate.
+With the uBTB at 24 entries, the end of its range nearest that figure, the frozen level holds 63,879 (run Q) and the ECO 67,588 (run R).
+By class, as counted in release 1.0 (run J), the difference is the FTQ select tree, which lets the entries stand as rows (about 8,200 logic cells), the buffers that timing-driven placement inserts (about 4,900), the units' own logic, about 3,000 cells above its first estimate, and the ECO's decompositions (3,205 cells), while the clock tree (3,355) and hold cells (1,120 frozen, 1,176 ECO) come out below their estimate.
 The specification's section Size corrects the estimate by class to 62,500 and 65,700, and `make check-targets` holds each level within 10% of it.
 Starting utilization is 54.1% (run P), above 53%, because the FTQ select tree grew the netlist after the outline was fixed inside the die-area goal.
 
 ## Since release 1.0.1
 
 Closed:
+- Run S, one `make signoff` in a clean checkout of commit f00c286, passed at both levels with every own check, and the record check passed on both levels' rows.
+- Run R took run Q's database through the kit-update ECO: setup +6.0 ps at SS and hold +5.0 ps at FF on the updated rules, no banned cell, 67,588 placed cells, outline, pins, macros and grid unchanged, and SIGNOFF PASS. Its views, layout picture and record rows replace run N's.
 - Run Q's frozen level: the route repair gave `scan_in[1]` its port buffer and three endpoints delay cells from the extraction, met setup (+4.0 ps at SS) and hold (+2.4 ps at FF at sign-off) in one round, and gave SIGNOFF PASS with its targets, scan shift and four-state simulation passing. Its views, layout picture and record rows are committed.
 - The interface specification's list of updates that can be skipped names a way held from before the BTB was turned off and a bias that a not-taken commit would lower (section Table update, review row R22).
 - Training's update decision pairs TAGE's slots with the resolved conditionals, as the update pairs them, and counts TAGE as able to change only when a paired slot gives a write to a table that takes part. Without an s3 word it counts the BTB only for a taken commit. The interface specification (section Table update) and the reference model give both rules and list the cases that can still change nothing.
@@ -78,21 +78,20 @@ Closed:
 - Documents: the redirect latency's condition wherever the latency is reported, s1 at 64 entries waiting until commits leave 62, the backend naming only entries accepted two or more cycles before, and the interface's gaps on branch codes 6 and 7, the ITTAGE provider, the bias of a way at `o`, the uBTB update, the allocation pointers and the cycle in which the error flag rises.
 - Run L rebuilt the frozen level on the new RTL from an empty build folder, with setup, hold, DRC, LVS, routing and IR met.
 - Run M cleared run L's two slew misses by a scripted repair of the routed database (`make route-fix`): the update state's clock leaf went from 68.7 to under 51 ps at TT, the scan-enable net from 333.4 ps to under 320 ps, and setup from +7.3 to +17.6 ps at SS and hold from +0.7 to +5.2 ps at FF. Its final database became the frozen level's and gave SIGNOFF PASS at commit c4a7b80, and its views, layout picture and record row were committed until run Q replaced them.
-- Run N took run M's database through the kit-update ECO with the released ECO scripts and signed it off. Its views, layout picture and record row are committed.
+- Run N took run M's database through the kit-update ECO with the released ECO scripts and signed it off. Its views, layout picture and record row were committed until run R replaced them.
 - `test=reset` waited without end for a table read in a learned loop that wants no update, with 24 of seeds 1 to 200 on this RTL and with almost the same seeds on the release 1.0.1 RTL. A trial that sees no read within 300 cycles now forces a misprediction that must update, and every wait is bounded. Seeds 1 to 200 pass.
 
 Open:
-- The current commit is not signed off. The ECO of run Q's database is still to be routed and signed off, and no single `make signoff` has passed at both levels on this RTL. The next is `make signoff` in a clean checkout of the current commit on run Q's build folder, in which the frozen level's stages are up to date and the ECO's route starts again.
 - The route stage's check for hold left by its repair reads the same estimate of the changed nets as the repair itself, so it finds only what the repair missed by its own reckoning. In a replay of run P's route repair the estimate put a QN net's load 3.2 fF above its extraction and the endpoint 7 ps above its extracted slack, and run P's route stage ended at -0.19 ps at FF. The route repair (`make route-fix`) now places delay cells from the extraction, but the route stage keeps the weakness, since a change there reruns the detailed route ([runs/23-paired-rule.rst](runs/23-paired-rule.rst)).
 - The first reroute of run M lost 41 ps of setup on two nets of 80 and 97 loads that the repair had not changed; the second round buffered them, and the cause was not analysed.
 - The update decision sees the rows only as the prediction saw them (interface specification, section Table update). It still makes an update that changes nothing when a counter or useful field is at its limit, when the rows have changed since the prediction, when a table that did not take part in the prediction takes part in the decision, or when a return or indirect branch at the resolved end already holds its target bits. None occurred in the workload's window.
 - For the same reason it skips an update that would change a row when the rows have changed since the prediction, or when the BTB took no part in the prediction but holds a way of the block.
 - Review row R20: a correctly predicted block leaves an aliased BTB way valid, since no update is wanted for it.
 - The reroutes after a repair still visit the whole block in their first two passes ([runs/18-eco-reroute.rst](runs/18-eco-reroute.rst)).
+- Setup at SS lies within the repairs' 5 ps margin on both levels (+4.0 ps frozen, +6.0 ps ECO). Hold at FF at the frozen level's sign-off (+2.4 ps, on `be_redirect[1]`) is 2.8 ps below the route repair's own figure on its extraction, and the difference was not analysed.
 - The stage stamps do not see flow variables given on make's command line (for example `ABC_AREA=1`), so a build folder used for such a trial must be emptied before a normal run.
-- Every `make signoff` repeats the GDS merge of the finish, which writes the GDS with a new date, so the frozen level's views are written again.
 - The SDC that the ECO's repair writes lists the macro derates in an order that changes from run to run, and the rebuilt check compares the SDC views line for line.
-- From an empty build folder the frozen flow takes about 2 h 25 min on this machine with nothing else running (run O, of which 1 h 37 min is the detailed route), and the ECO's edit and first route about 70 min more. The route repair took 1 h 35 min in run M, 1 h in run Q (one round, of which 54 min is the reroute), and in run O, where it had nothing to do, 2 min.
+- From an empty build folder the frozen flow takes about 2 h 25 min on this machine with nothing else running (run O, of which 1 h 37 min is the detailed route), and the ECO's edit and route about 2.5 h more. The route repair took 1 h 35 min in run M, 1 h in run Q (one round, of which 54 min is the reroute), and in run O, where it had nothing to do, 2 min. The ECO's route took 2 h 26 min in run R (85 min for the first detailed route, 52 min for the second).
 
 ## Release 1.0.1
 
