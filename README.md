@@ -21,10 +21,11 @@ Both levels' record rows were written by `--record` runs on the same databases, 
 
 The frozen level's figures come from run Q's final database (SHA-256 5503b829...), run P's route on the RTL of commit 261fd70 repaired by `make route-fix` of commit 1ece437, and from its sign-off run at commit a54c944 ([runs/23-paired-rule.rst](runs/23-paired-rule.rst)).
 The ECO's figures come from run R's final database (SHA-256 d0f6ec1a...), the kit-update ECO of run Q's, and from its sign-off run at commit b5b480f with run R's views.
+Run S's sign-off runs at commit f00c286 gave the same setup, hold, skew, slew, power, IR and cell figures at both levels.
 Both are timed by `signoff` at SS, TT and FF with 5% OCV, 35 ps of setup and 8 ps of hold uncertainty, the ECO with the updated extraction rules.
 Timing, power and IR figures rest on the macros' typical-only views (derated by 10%) and are estimates in that respect.
 The function figures (fetch rate, latency, penalties, coverage, mutants) are those of the current testbench on the current RTL.
-CI on a clean clone of commit 1ece437 with an empty HOME passed 10 of 10 steps beside run Q's route repair (`.ci/run`). The commits after it change the documents, the run records and the committed views only.
+CI on a clean clone of commit 5fa45d1 with an empty HOME passed 10 of 10 steps (`.ci/run`). The commit after it changes the README only.
 
 | target | specification | frozen level, run Q | kit-update ECO, run R (on run Q) |
 |---|---|---|---|
